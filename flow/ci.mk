@@ -2,7 +2,7 @@
 
 CI_OUT := build/ci
 CI_FUNCTION_CHECKS := lock,design,bench,mutants
-CI_STEPS := ci-top-function ci-tile-function tile-ci top-early
+CI_STEPS := ci-top-function ci-tile-function tile-ci ci-top-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -11,6 +11,10 @@ ci-top-function:
 
 ci-tile-function:
 	signoff run signoff/mjv_tile.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/mjv_tile
+
+# The top's early run reads the tile's views written from the placed tile
+ci-top-early:
+	$(MAKE) --no-print-directory top-early TILE_VIEW_SOURCE=4_4_detail_place TILE_VIEW_GDS=0
 
 # Every step runs, and the summary counts them
 ci:

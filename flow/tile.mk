@@ -135,39 +135,51 @@ $(call tile_stamp,$(1)): | $(call tile_stamp,$(tile_before_$(1)))
 endef
 $(foreach stage,$(filter-out 1_synth,$(TILE_STAGES)),$(eval $(call tile_stage,$(stage))))
 
-# Views of the final tile: GDS, abstract, a timing model for each corner, netlist and parasitics
-# Each timing model is written in a session with its corner alone. They come from the ECO's
-# database, the last stage.
+# Views of the tile: GDS, abstract, a timing model for each corner, netlist and parasitics
+# They come from the last stage, the ECO's database, and are the only views of the tile that
+# the top reads. Each timing model is written in a session with its corner alone. CI writes
+# the abstract and timing models from the placed tile instead (TILE_VIEW_SOURCE and
+# TILE_VIEW_GDS on make's command line), with ideal clocks and no GDS.
 TILE_VIEWS := $(TILE)/views
 TILE_VIEW_SOURCE := $(lastword $(TILE_STAGES))
+TILE_VIEW_GDS := 1
 TILE_VIEW_SDC := constraints/mjv_tile_func.sdc
 TILE_VIEW_CORNERS := slow typical fast
 TILE_LIBS_TYPICAL := $(call kit_libs,$(KIT_VTS),TT)
 TILE_KLAYOUT_TECH := $(KIT)/KLayout/asap7.lyt
 TILE_CELL_GDS := $(foreach vt,$(KIT_VTS),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-tile_views := TILE_VIEW_SOURCE TILE_VIEW_SDC TILE_VIEW_CORNERS TILE_LIBS_TYPICAL TILE_KLAYOUT_TECH TILE_CELL_GDS KIT_TECH_LEF KIT_CELL_LEFS
+tile_views := TILE_VIEW_SOURCE TILE_VIEW_GDS TILE_VIEW_SDC TILE_VIEW_CORNERS TILE_LIBS_TYPICAL TILE_KLAYOUT_TECH \
+  TILE_CELL_GDS KIT_TECH_LEF KIT_CELL_LEFS
 tile_key_7_views := $(call content_key,$(tile_key_$(TILE_VIEW_SOURCE)) $(call stage_env,$(tile_common) $(tile_views)),\
   $(tile_common_files) flow/tile/7_views.tcl flow/tile/stream_gds.py)
+TILE_VIEW_FILES := $(TILE_VIEWS)/$(TILE_TOP).lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/$(TILE_TOP)_$(corner).lib)
 
 $(call tile_stamp,7_views): | $(call tile_stamp,$(TILE_VIEW_SOURCE))
 	rm -f $(TILE_STAMPS)/7_views.*
 	rm -rf $(TILE_VIEWS)
 	mkdir -p $(TILE_VIEWS)
 	start=$$(date +%s); \
-	klayout -b -zz -rd def_file=$(TILE)/$(TILE_VIEW_SOURCE).def -rd lef_files='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' \
-	  -rd cell_gds='$(TILE_CELL_GDS)' -rd tech_file=$(TILE_KLAYOUT_TECH) -rd top=$(TILE_TOP) \
-	  -rd out_file=$(TILE)/$(TILE_VIEW_SOURCE).gds -r flow/tile/stream_gds.py 2>&1 | tee $(TILE)/logs/7_stream.log; \
 	for corner in $(TILE_VIEW_CORNERS); do \
 	  $(call stage_env,$(tile_common) $(tile_views)) SDC=$(TILE_VIEW_SDC) CORNERS=$$corner VIEWS=$(TILE_VIEWS) \
 	    WRITE_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
 	    openroad -no_init -no_splash -exit flow/tile/7_views.tcl 2>&1 | tee $(TILE)/logs/7_views_$$corner.log; \
 	done; \
-	cp $(TILE)/$(TILE_VIEW_SOURCE).gds $(TILE_VIEWS)/$(TILE_TOP).gds; \
-	cp $(TILE)/$(TILE_VIEW_SOURCE).v $(TILE_VIEWS)/$(TILE_TOP).v; \
-	cp $(TILE)/$(TILE_VIEW_SOURCE).spef $(TILE_VIEWS)/$(TILE_TOP).spef; \
-	cp $(TILE_VIEW_SDC) $(TILE_VIEWS)/$(TILE_TOP).sdc; \
+	if [ $(TILE_VIEW_GDS) = 1 ]; then \
+	  klayout -b -zz -rd def_file=$(TILE)/$(TILE_VIEW_SOURCE).def -rd lef_files='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' \
+	    -rd cell_gds='$(TILE_CELL_GDS)' -rd tech_file=$(TILE_KLAYOUT_TECH) -rd top=$(TILE_TOP) \
+	    -rd out_file=$(TILE)/$(TILE_VIEW_SOURCE).gds -r flow/tile/stream_gds.py 2>&1 | tee $(TILE)/logs/7_stream.log; \
+	  cp $(TILE)/$(TILE_VIEW_SOURCE).gds $(TILE_VIEWS)/$(TILE_TOP).gds; \
+	  cp $(TILE)/$(TILE_VIEW_SOURCE).v $(TILE_VIEWS)/$(TILE_TOP).v; \
+	  cp $(TILE)/$(TILE_VIEW_SOURCE).spef $(TILE_VIEWS)/$(TILE_TOP).spef; \
+	  cp $(TILE_VIEW_SDC) $(TILE_VIEWS)/$(TILE_TOP).sdc; \
+	fi; \
 	echo "7_views: $$(( $$(date +%s) - start )) s" | tee -a $(TILE)/logs/times.txt
 	touch $@
+
+# The views as files, for the top's rules
+$(TILE_VIEW_FILES) &: $(call tile_stamp,7_views)
+	test -f $(TILE_VIEWS)/$(TILE_TOP).lef
+	touch $(TILE_VIEW_FILES)
 
 .PHONY: tile-floorplan tile-place tile-cts tile-groute tile-route tile-final tile-eco tile-views
 tile-floorplan: $(call tile_stamp,2_floorplan)

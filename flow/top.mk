@@ -1,17 +1,12 @@
 # Layout of mjv_top: tile views, floorplan, power grid, placement and global route
 
 TOP_BUILD ?= build/mjv_top
-TOP_VIEWS ?= $(TOP_BUILD)/views
+TOP_VIEWS ?= $(TILE_VIEWS)
 TOP_NETLIST ?= $(TOP_SYNTH)/1_synth.v
-# The routed tile after its ECO once it exists, else its latest stage. Its floorplan check leaves a
-# deliberately broken copy beside the stages, which is never read.
-TOP_TILE_ODB ?= $(or $(wildcard $(TILE)/8_eco.odb),$(wildcard $(TILE)/final.odb),$(lastword $(sort $(filter-out %_selftest.odb,$(wildcard $(TILE)/[0-9]*.odb)))))
-TOP_TILE_SDC ?= constraints/mjv_tile_func.sdc
-TOP_SDC := constraints/mjv_top_func.sdc constraints/mjv_top_shift.sdc
+TOP_SDC := constraints/mjv_top_flow.sdc constraints/mjv_top_func.sdc constraints/mjv_top_shift.sdc
 TOP_DONT_USE := $(KIT_DONT_USE)
 
-TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) TOP_NETLIST=$(TOP_NETLIST) TILE_ODB=$(TOP_TILE_ODB) \
-  TILE_SDC=$(TOP_TILE_SDC) TOP_DONT_USE='$(TOP_DONT_USE)'
+TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) TOP_NETLIST=$(TOP_NETLIST) TOP_DONT_USE='$(TOP_DONT_USE)'
 
 # $(call top_stage,script,log)
 top_stage = mkdir -p $(TOP_BUILD)/logs && start=$$(date +%s); \
@@ -19,26 +14,17 @@ top_stage = mkdir -p $(TOP_BUILD)/logs && start=$$(date +%s); \
     || { tail -n 20 $(TOP_BUILD)/logs/$(2).log; echo "$(2) failed"; exit 1; }; \
   echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(TOP_BUILD)/logs/times.txt
 
-.PHONY: top-views top-floorplan top-pdn top-place top-groute top-cts top-early
+.PHONY: top-views top-floorplan top-pdn top-scan top-place top-groute top-cts top-early
 
 # Tile views
-# One session a corner: with several corners loaded, the fast view would get the slow
-# clock-to-output.
-TOP_TILE_VIEWS := $(TOP_VIEWS)/mjv_tile.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/mjv_tile_$(corner).lib)
+# The tile flow writes them, from its last stage.
+TOP_TILE_VIEWS := $(TILE_VIEW_FILES)
 top-views: $(TOP_TILE_VIEWS)
-
-$(TOP_VIEWS)/mjv_tile.lef $(TOP_VIEWS)/mjv_tile_slow.lib &: $(TOP_TILE_ODB) $(TOP_TILE_SDC) flow/top/views.tcl flow/top/common.tcl
-	mkdir -p $(TOP_VIEWS)
-	export CORNER=slow WRITE_LEF=1; $(call top_stage,views.tcl,views_slow)
-
-$(TOP_VIEWS)/mjv_tile_typical.lib $(TOP_VIEWS)/mjv_tile_fast.lib: $(TOP_VIEWS)/mjv_tile_%.lib: \
-    $(TOP_TILE_ODB) $(TOP_TILE_SDC) flow/top/views.tcl flow/top/common.tcl
-	mkdir -p $(TOP_VIEWS)
-	export CORNER=$*; $(call top_stage,views.tcl,views_$*)
 
 # Stages, each from the checkpoint before
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
+top-scan: $(TOP_BUILD)/scan.odb
 top-place: $(TOP_BUILD)/place.odb
 top-groute: $(TOP_BUILD)/reports/congestion.png
 
@@ -48,11 +34,12 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_SYNTH_STAMP) $(TOP_TILE_VIEWS) flow/top/common
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl
 	$(call top_stage,pdn.tcl,pdn)
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/pdn.odb $(TOP_SDC) flow/top/place.tcl
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/pdn.odb flow/top/scan.tcl
+	$(call top_stage,scan.tcl,scan)
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/scan.odb $(TOP_SDC) flow/top/place.tcl flow/top/scan_chains.tcl
 	$(call top_stage,place.tcl,place)
 
-$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/place.odb flow/top/groute.tcl
-	$(call top_stage,groute.tcl,groute)
 
 $(TOP_BUILD)/reports/congestion.png: $(TOP_BUILD)/groute.odb flow/top/congestion.tcl flow/top/congestion_image.py
 	$(call top_stage,congestion.tcl,congestion)
@@ -63,6 +50,36 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(TOP_SDC) flow/top/cts.tcl flow/to
 	$(call top_stage,cts.tcl,cts)
 
 top-cts: $(TOP_BUILD)/cts.odb
+
+# Global route with the tree, repair, antennas
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/cts.odb $(TOP_SDC) flow/top/groute.tcl
+	$(call top_stage,groute.tcl,groute)
+
+# Detailed route, which starts only from a global route without overflow and with setup
+# within TOP_ROUTE_SETUP_LIMIT of met (ps)
+TOP_ROUTE_SETUP_LIMIT := -20
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb flow/top/droute.tcl
+	export TOP_ROUTE_SETUP_LIMIT=$(TOP_ROUTE_SETUP_LIMIT); $(call top_stage,droute.tcl,droute)
+
+# Fill, final database, netlist, DEF and parasitics
+TOP_FILL_CELLS := $(TILE_FILL_CELLS)
+TOP_RCX_RULES := $(TILE_RCX_RULES)
+TOP_FINAL := $(foreach ext,odb def v spef,$(TOP_BUILD)/final.$(ext))
+$(TOP_FINAL) &: $(TOP_BUILD)/route.odb $(TOP_SDC) flow/top/final.tcl
+	export TOP_FILL_CELLS='$(TOP_FILL_CELLS)' TOP_RCX_RULES=$(TOP_RCX_RULES); $(call top_stage,final.tcl,final)
+
+# GDS: the DEF's wiring over the kit's cells and the tile's own GDS
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TILE_VIEWS)/mjv_tile.gds flow/tile/stream_gds.py
+	klayout -b -zz -rd def_file=$(TOP_BUILD)/final.def -rd lef_files='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TILE_VIEWS)/mjv_tile.lef' \
+	  -rd cell_gds='$(TILE_CELL_GDS) $(TILE_VIEWS)/mjv_tile.gds' -rd tech_file=$(TILE_KLAYOUT_TECH) -rd top=mjv_top \
+	  -rd out_file=$@ -r flow/tile/stream_gds.py > $(TOP_BUILD)/logs/stream.log 2>&1 || { tail $(TOP_BUILD)/logs/stream.log; exit 1; }
+	tail -n 1 $(TOP_BUILD)/logs/stream.log
+
+.PHONY: top-route top-final top-gds
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_FINAL)
+top-gds: $(TOP_BUILD)/final.gds
+$(TILE_VIEWS)/mjv_tile.gds: $(call tile_stamp,7_views)
 
 # Early sign-off of the constraints on the synthesized netlist
 top-early: $(TOP_SYNTH_STAMP) $(TOP_SDC) $(TOP_TILE_VIEWS)

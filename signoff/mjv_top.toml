@@ -14,12 +14,12 @@ synth = "build/synth/mjv_top/1_synth.v"
 odb = "build/mjv_top/final.odb"
 gds = "build/mjv_top/final.gds"
 
-# The tile's views for the top are written from its own database by the top flow
+# The tile's views, written by the tile flow from its last stage
 [[macro]]
 name = "mjv_tile"
-lef = "build/mjv_top/views/mjv_tile.lef"
-gds = "build/mjv_tile/8_eco.gds"
-lib = { slow = "build/mjv_top/views/mjv_tile_slow.lib", typical = "build/mjv_top/views/mjv_tile_typical.lib", fast = "build/mjv_top/views/mjv_tile_fast.lib" }
+lef = "build/mjv_tile/views/mjv_tile.lef"
+gds = "build/mjv_tile/views/mjv_tile.gds"
+lib = { slow = "build/mjv_tile/views/mjv_tile_slow.lib", typical = "build/mjv_tile/views/mjv_tile_typical.lib", fast = "build/mjv_tile/views/mjv_tile_fast.lib" }
 
 # Scan ports in shift mode: the tester's budget, 40% of the 10 ns shift cycle each way
 [[timing.port]]

@@ -49,8 +49,8 @@ proc apply_dont_use {} {
   }
 }
 
-# Functional constraints; a name in them that matches nothing stops the stage
-proc read_constraints {{file constraints/mjv_top_func.sdc}} {
+# The flow's constraints; a name in them that matches nothing stops the stage
+proc read_constraints {{file constraints/mjv_top_flow.sdc}} {
   utl::teeStringBegin
   set failed [catch {read_sdc $file} result]
   set messages [utl::teeStringEnd]

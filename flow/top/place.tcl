@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_corner_libraries slow
 read_tile_library slow
-read_db $::env(TOP_BUILD)/pdn.odb
+read_db $::env(TOP_BUILD)/scan.odb
 apply_dont_use
 read_constraints
 set_wire_parasitics
@@ -41,6 +41,9 @@ foreach name $band_cells {
   }
 }
 puts "band cells moved back from the array: $strays"
+
+# Scan chains
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 estimate_parasitics -placement
 puts "after global placement"
