@@ -17,3 +17,4 @@ clean-tile:
 	rm -rf $(TILE)
 include flow/picture.mk
 include flow/checks.mk
+include flow/signoff.mk

@@ -1,7 +1,7 @@
 # Continuous integration: function at both levels, the tile through placement, early sign-off
 
 CI_OUT := build/ci
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := ci-top-function ci-tile-function tile-ci ci-top-early
 
 .PHONY: ci $(CI_STEPS)

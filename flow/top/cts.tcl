@@ -189,10 +189,12 @@ set leaf_nets [concat [gated_nets $band_net] [gated_nets $pclk_net]]
 puts "leaf nets for the tree builder: [llength $leaf_nets]"
 
 # The builder splits the list on spaces and looks each name up as it stands, so the
-# names go in unquoted, with the escapes that the database keeps in them.
+# names go in unquoted, with the escapes that the database keeps in them. Its own
+# double-spacing rule stays off the band's nets: with clocks held to M6 and M7, those
+# wider nets in the band kept the global route from clearing its overflow.
 clock_tree_synthesis -clk_nets [join $leaf_nets] \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable
+  -sink_clustering_enable -apply_ndr none
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -20,7 +20,6 @@ set_propagated_clock [all_clocks]
 # Clock nets stay on M6 and M7, where the trunk and H-tree carry their double-width rule.
 file mkdir $::env(TOP_BUILD)/reports
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 utl::teeStringBegin
 global_route -congestion_report_file $::env(TOP_BUILD)/reports/congestion.rpt -allow_congestion -verbose
