@@ -14,3 +14,6 @@ $(eval $(call picture_rule,build/mjv_top/groute.odb,build/picture/mjv_top_groute
 
 .PHONY: pictures
 pictures: build/picture/mjv_top_groute.png
+
+$(eval $(call picture_rule,build/mjv_top/final.odb,build/picture/mjv_top_final.png))
+pictures: build/picture/mjv_top_final.png

@@ -32,7 +32,7 @@ report_worst_slack -min
 # Repair on the routed estimate
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion.rpt

@@ -13,6 +13,13 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # Port buffers
 buffer_ports -inputs -outputs
 
+# Tie cells
+# Synthesis shares one tie cell among many pins, whose routed net then misses the slew
+# limit, so every tied pin gets its own.
+foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 1 [lindex [get_lib_pins */$port] 0]
+}
+
 # Global placement
 # The band is filled to about a fifth, so a low target density spreads its cells over
 # the band's length instead of packing them round the lane pins.
