@@ -1,25 +1,36 @@
 # Sign-off of both levels from the committed sources: layout to GDS, signoff runs, own checks
 
-SIGNOFF_CORES := 8
+SIGNOFF_CORES := 4
 SIGNOFF_FLAGS :=
 SIGNOFF_LOG := build/signoff-make.log
 
-.PHONY: signoff signoff-tile signoff-top layout
+.PHONY: signoff signoff-steps signoff-tile signoff-top signoff-checks layout
 
 # Layout of both levels, down to the GDS and the tile's views
 layout: tile-views top-gds
 
-# The tile's run comes first: the top's check 'levels' reads it.
+# The tile's run comes first: the top's check 'levels' reads it. The top's layout needs only
+# the tile's views, so under make -j it goes on beside the tile's run.
 signoff-tile: tile-views
-	signoff run signoff/mjv_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/mjv_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-tile.log 2>&1 \
+	  || { tail -n 40 build/signoff-tile.log; exit 1; }
+	tail -n 1 build/signoff-tile.log
 
 signoff-top: top-gds signoff-tile
-	signoff run signoff/mjv_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/mjv_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-top.log 2>&1 \
+	  || { tail -n 40 build/signoff-top.log; exit 1; }
+	tail -n 1 build/signoff-top.log
 
-# Every step runs, and the log gives each one's time and the whole wall time
+# The own checks read the final netlists and the sign-off runs of both levels
+signoff-checks: signoff-top
+	$(MAKE) --no-print-directory checks
+
+signoff-steps: signoff-tile signoff-top signoff-checks
+
+# The whole rebuild, with its wall time. Run it as make -j 3 signoff.
 signoff:
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	began=$$(date +%s); status=0; \
-	{ $(call run_steps,layout signoff-tile signoff-top checks); } 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
-	echo "make signoff: $$(( $$(date +%s) - began )) s wall time" | tee -a $(SIGNOFF_LOG); \
+	$(MAKE) --no-print-directory -k signoff-steps 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
+	echo "make signoff: $$(( $$(date +%s) - began )) s wall time, exit status $$status" | tee -a $(SIGNOFF_LOG); \
 	exit $$status

@@ -61,11 +61,16 @@ TOP_ROUTE_SETUP_LIMIT := -20
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb flow/top/droute.tcl
 	export TOP_ROUTE_SETUP_LIMIT=$(TOP_ROUTE_SETUP_LIMIT); $(call top_stage,droute.tcl,droute)
 
+# Repair on the extracted route, and the touched nets routed again (ps)
+TOP_ECO_HOLD_MARGIN := 10
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_SDC) flow/top/eco.tcl
+	export TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_RCX_RULES=$(TOP_RCX_RULES); $(call top_stage,eco.tcl,eco)
+
 # Fill, final database, netlist, DEF and parasitics
 TOP_FILL_CELLS := $(TILE_FILL_CELLS)
 TOP_RCX_RULES := $(TILE_RCX_RULES)
 TOP_FINAL := $(foreach ext,odb def v spef,$(TOP_BUILD)/final.$(ext))
-$(TOP_FINAL) &: $(TOP_BUILD)/route.odb $(TOP_SDC) flow/top/final.tcl
+$(TOP_FINAL) &: $(TOP_BUILD)/eco.odb $(TOP_SDC) flow/top/final.tcl
 	export TOP_FILL_CELLS='$(TOP_FILL_CELLS)' TOP_RCX_RULES=$(TOP_RCX_RULES); $(call top_stage,final.tcl,final)
 
 # GDS: the DEF's wiring over the kit's cells and the tile's own GDS
@@ -75,8 +80,9 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TILE_VIEWS)/mjv_tile.gds flow/t
 	  -rd out_file=$@ -r flow/tile/stream_gds.py > $(TOP_BUILD)/logs/stream.log 2>&1 || { tail $(TOP_BUILD)/logs/stream.log; exit 1; }
 	tail -n 1 $(TOP_BUILD)/logs/stream.log
 
-.PHONY: top-route top-final top-gds
+.PHONY: top-route top-eco top-final top-gds
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_FINAL)
 top-gds: $(TOP_BUILD)/final.gds
 $(TILE_VIEWS)/mjv_tile.gds: $(call tile_stamp,7_views)

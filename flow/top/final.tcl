@@ -9,7 +9,7 @@ foreach corner {slow fast} {
   }
   read_liberty -corner $corner $::env(TOP_VIEWS)/mjv_tile_$corner.lib
 }
-read_db $::env(TOP_BUILD)/route.odb
+read_db $::env(TOP_BUILD)/eco.odb
 set block [ord::get_db_block]
 
 # Fill
