@@ -61,10 +61,15 @@ TOP_ROUTE_SETUP_LIMIT := -20
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb flow/top/droute.tcl
 	export TOP_ROUTE_SETUP_LIMIT=$(TOP_ROUTE_SETUP_LIMIT); $(call top_stage,droute.tcl,droute)
 
-# Repair on the extracted route, and the touched nets routed again (ps)
-TOP_ECO_HOLD_MARGIN := 10
+# Setup ECO on the extracted route (ps)
+# Cells on the worst paths of endpoints under the margin move one step along the flavour order,
+# from slow to fast, and no swap takes hold through its cell under the hold margin.
+TOP_ECO_SETUP_MARGIN := 5
+TOP_ECO_HOLD_MARGIN := 5
+TOP_ECO_VT_ORDER := R L SL
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_SDC) flow/top/eco.tcl
-	export TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_RCX_RULES=$(TOP_RCX_RULES); $(call top_stage,eco.tcl,eco)
+	export TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  TOP_ECO_VT_ORDER='$(TOP_ECO_VT_ORDER)' TOP_RCX_RULES=$(TOP_RCX_RULES); $(call top_stage,eco.tcl,eco)
 
 # Fill, final database, netlist, DEF and parasitics
 TOP_FILL_CELLS := $(TILE_FILL_CELLS)

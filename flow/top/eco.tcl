@@ -1,4 +1,7 @@
-# Post-route repair of mjv_top on its extracted parasitics, with the touched nets routed again
+# Setup ECO on the routed top: threshold swaps on the failing paths, with the routing kept
+# An incremental detailed route on this top reported 1.9 million violations after its first
+# pass, for 261 changed nets and again for 7, so the ECO changes only what needs no new wire.
+# The flavours of one cell share every metal shape.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -12,12 +15,11 @@ foreach corner {slow fast} {
 read_db $::env(TOP_BUILD)/route.odb
 apply_dont_use
 set_wire_parasitics
-set_routing_layers -signal M2-M7 -clock M6-M7
 set block [ord::get_db_block]
 
 # Extraction
-# The SDC is read after the SPEF, so that the port budgets count from the routed mean
-# clock arrival as sign-off counts them.
+# The SDC is read after the SPEF, so that the port budgets count from the routed mean clock
+# arrival as sign-off counts them. The functional constraints are sign-off's main mode.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(TOP_RCX_RULES)
 write_spef $::env(TOP_BUILD)/eco_input.spef
@@ -25,83 +27,134 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(TOP_BUILD)/eco_input.spef
 }
 set ::clock_tree_built 1
-read_constraints
+read_constraints constraints/mjv_top_func.sdc
 set_propagated_clock [all_clocks]
+set setup_margin [expr {$::env(TOP_ECO_SETUP_MARGIN) * 1e-12}]
+set hold_margin [expr {$::env(TOP_ECO_HOLD_MARGIN) * 1e-12}]
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+report_check_types -max_slew -max_capacitance -violators
 
-proc report_state {title} {
-  puts "== $title"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  report_check_types -max_slew -max_capacitance -violators
-}
-report_state "before repair"
-
-# Pins and places of every net
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
+# A cell's next faster flavour with the same footprint, or nothing
+proc faster_flavour {master_name} {
+  set flavours $::env(TOP_ECO_VT_ORDER)
+  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master_name -> stem flavour]} {
+    return ""
   }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
+  set index [lsearch -exact $flavours $flavour]
+  if {$index < 0 || $index == [llength $flavours] - 1} {
+    return ""
   }
-  return [lsort $pins]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  dict set before [$net getName] [net_signature $net]
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+  set faster $stem[lindex $flavours [expr {$index + 1}]]
+  set old [[ord::get_db] findMaster $master_name]
+  set new [[ord::get_db] findMaster $faster]
+  if {$new eq "NULL" || [$new getWidth] != [$old getWidth]} {
+    return ""
   }
+  return $faster
 }
 
-# Repair
-# Electrical repair first, then setup, then hold with a margin for the fast corner.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+proc endpoint_slack {pin min_max} {
+  set ends [sta::find_timing_paths -to $pin -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return 1.0
+  }
+  return [[lindex $ends 0] slack]
+}
 
-# Legalization moves only new and resized cells, so that few routed nets lose their wires
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Worst hold slack of any path through a cell's outputs
+proc hold_through {inst} {
+  set worst 1.0
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    foreach end [sta::find_timing_paths -through $pin -path_delay min -group_path_count 1] {
+      set worst [expr {min($worst, [$end slack])}]
+    }
+  }
+  return $worst
+}
+
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [get_full_name $pin] 1
+}
+
+# Failing endpoints
+set failing {}
+foreach end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $setup_margin -sort_by_slack] {
+  lappend failing [get_full_name [$end pin]]
+}
+puts "eco: [llength $failing] endpoints under $::env(TOP_ECO_SETUP_MARGIN) ps of setup slack"
+
+# Swaps
+# Each round takes the endpoint's worst path and makes the one swap on it that gains most,
+# among those that keep hold through the cell at or above the hold margin (or where it was,
+# if it was already lower), until the endpoint meets the margin. Registers, the tiles and the
+# clock tree keep their cells.
+set swaps [dict create]
+foreach endpoint $failing {
+  set pin [get_pins $endpoint]
+  set slack [endpoint_slack $pin max]
+  while {$slack < $setup_margin} {
+    set path [[lindex [sta::find_timing_paths -to $pin -path_delay max -group_path_count 1 \
+      -endpoint_path_count 1] 0] path]
+    set cells {}
+    foreach path_pin [lrange [$path pins] 1 end] {
+      if {[$path_pin is_top_level_port]} {
+        break
+      }
+      if {[dict exists $clock_pins [get_full_name $path_pin]]} {
+        set cells [lrange $cells 0 end-1]
+        break
+      }
+      if {[$path_pin is_driver]} {
+        lappend cells [$path_pin instance]
+      }
+    }
+    set best ""
+    set best_slack $slack
+    foreach inst $cells {
+      set original [[$inst liberty_cell] name]
+      set faster [faster_flavour $original]
+      if {$faster eq ""} {
+        continue
+      }
+      set hold_floor [expr {min($hold_margin, [hold_through $inst])}]
+      replace_cell $inst $faster
+      set trial [endpoint_slack $pin max]
+      if {$trial > $best_slack && [hold_through $inst] >= $hold_floor} {
+        set best $inst
+        set best_slack $trial
+        set best_master $faster
+      }
+      replace_cell $inst $original
+    }
+    if {$best eq ""} {
+      puts [format "eco: %s stops at %.1f ps, no swap on its path gains" $endpoint [expr {$slack * 1e12}]]
+      break
+    }
+    set name [get_full_name $best]
+    if {![dict exists $swaps $name]} {
+      dict set swaps $name [list $best [[$best liberty_cell] name]]
+    }
+    replace_cell $best $best_master
+    set slack $best_slack
+    puts [format "eco: %s to %s, %s at %.1f ps" $name $best_master $endpoint [expr {$slack * 1e12}]]
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+puts "eco: [dict size $swaps] cells changed"
 
-# Nets whose pins changed or moved lose their wires, so that the router takes them again
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/eco_congestion.rpt
+set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: after, setup WNS %.1f ps, hold WNS %.1f ps" $setup_after $hold_after]
 
-# Route
-detailed_route -output_drc $::env(TOP_BUILD)/reports/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1
-set channel [open $::env(TOP_BUILD)/reports/eco_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+# Record of the change
+set channel [open $::env(TOP_BUILD)/eco_changes.txt w]
+dict for {name swap} $swaps {
+  lassign $swap inst original
+  puts $channel "$name $original [[$inst liberty_cell] name]"
+}
 close $channel
-set antennas [check_antennas -report_file $::env(TOP_BUILD)/reports/eco_antennas.rpt]
-puts "eco: $violations router violations, $antennas antenna violations"
 
 write_checkpoint eco
