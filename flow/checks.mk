@@ -30,8 +30,8 @@ define export_top_netlist
 	  || { cat $(CHECK_TOP_NETLIST).log; rm -f $(CHECK_TOP_NETLIST); exit 1; },true)
 endef
 
-CHECK_STEPS := check-reset-x check-scan-shift check-scan-shift-top check-gating check-slvt
-SELFTEST_STEPS := $(patsubst check-%,selftest-%,$(filter-out check-scan-shift-top,$(CHECK_STEPS))) selftest-shares
+CHECK_STEPS := check-reset-x check-scan-shift check-scan-shift-top check-gating check-slvt check-power
+SELFTEST_STEPS := $(patsubst check-%,selftest-%,$(CHECK_STEPS)) selftest-shares
 
 .PHONY: checks checks-selftest $(CHECK_STEPS) $(SELFTEST_STEPS)
 
@@ -54,10 +54,29 @@ SCAN_SHIFT := python3 -B scripts/check_scan_shift.py --kit-models $(CHECK_KIT_MO
 check-scan-shift:
 	$(SCAN_SHIFT) --netlist $(CHECK_TILE_NETLIST) --chains $(CHECK_TILE_CHAINS) --work $(CHECKS)/scan_shift_tile
 
-# The top is not stitched yet, so this fails on its missing chain list.
+# The top simulates only the cells that shifting depends on, one column of tiles at a time, because
+# even the pruned netlist took 24 minutes in one Icarus run. It reads the final netlist, else the
+# latest database that is not older than the chain list, since the later stages of an earlier run
+# hold no band chains.
+SCAN_TOP := $(CHECKS)/scan_shift_top
+SCAN_TOP_DB = $(firstword $(foreach stage,route groute cts place,$(shell test -f $(TOP_BUILD)/$(stage).odb -a \
+  ! $(TOP_BUILD)/$(stage).odb -ot $(CHECK_TOP_CHAINS) && echo $(TOP_BUILD)/$(stage).odb)))
+SCAN_TOP_NETLIST = $(or $(wildcard $(TOP_BUILD)/final.v),$(SCAN_TOP)/mjv_top.v)
+SCAN_SHIFT_TOP = $(SCAN_SHIFT) --prune --threads $(CHECK_THREADS) --clocks clk pclk \
+  --tie-high rst_n presetn --tile-netlist $(CHECK_TILE_NETLIST) --tile-chains $(CHECK_TILE_CHAINS) \
+  --chains $(CHECK_TOP_CHAINS)
+
+define export_scan_top_netlist
+	$(if $(wildcard $(TOP_BUILD)/final.v),true,mkdir -p $(SCAN_TOP) && rm -f $(SCAN_TOP)/mjv_top.v && \
+	  test -n "$(SCAN_TOP_DB)" || { echo "check scan-shift: FAIL (cannot run: no database after the chains)"; \
+	  exit 1; }; CHECK_THREADS=$(CHECK_THREADS) CHECK_DB=$(SCAN_TOP_DB) \
+	  CHECK_NETLIST=$(SCAN_TOP)/mjv_top.v openroad -no_init -no_splash -exit scripts/export_netlist.tcl \
+	  > $(SCAN_TOP)/mjv_top.v.log 2>&1 || { cat $(SCAN_TOP)/mjv_top.v.log; rm -f $(SCAN_TOP)/mjv_top.v; exit 1; })
+endef
+
 check-scan-shift-top:
-	$(export_top_netlist)
-	$(SCAN_SHIFT) --netlist $(CHECK_TOP_NETLIST) --chains $(CHECK_TOP_CHAINS) --work $(CHECKS)/scan_shift_top
+	$(export_scan_top_netlist)
+	$(SCAN_SHIFT_TOP) --netlist $(SCAN_TOP_NETLIST) --work $(SCAN_TOP)/simulation
 
 selftest-scan-shift:
 	mkdir -p $(CHECKS)/selftest
@@ -65,6 +84,15 @@ selftest-scan-shift:
 	  --chains $(CHECK_TILE_CHAINS) --chain 1
 	python3 -B scripts/expect_failure.py scan-shift -- $(SCAN_SHIFT) --netlist $(CHECKS)/selftest/mjv_tile_cut.v \
 	  --chains $(CHECK_TILE_CHAINS) --work $(CHECKS)/selftest/scan_shift_tile
+
+# Chain 6 cut in the band, after it has passed its four tiles
+selftest-scan-shift-top:
+	$(export_scan_top_netlist)
+	mkdir -p $(CHECKS)/selftest
+	python3 -B scripts/bad_netlist.py cut-chain $(SCAN_TOP_NETLIST) $(CHECKS)/selftest/mjv_top_cut.v \
+	  --chains $(CHECK_TOP_CHAINS) --chain 6
+	python3 -B scripts/expect_failure.py scan-shift -- $(SCAN_SHIFT_TOP) --netlist $(CHECKS)/selftest/mjv_top_cut.v \
+	  --work $(CHECKS)/selftest/scan_shift_top
 
 # Shares of cells
 SHARES = python3 -B scripts/check_cell_shares.py $(1) --top $(CHECK_TOP_NETLIST) --lef $(CHECK_LEFS) --limit $(2)
@@ -101,6 +129,93 @@ selftest-shares:
 	  > $(CHECKS)/selftest/shares.txt
 	diff tests/cases/shares_expected.txt $(CHECKS)/selftest/shares.txt
 	echo "selftest shares: PASS (the counts match tests/cases/shares_expected.txt)"
+
+# Flat timing and clock tree across both levels
+# Both checks read the same four sessions (two modes, slow and fast corners), which the first of
+# them runs and the second reuses while their inputs stay the same. Until the top has its own
+# sign-off run, its netlist and estimated parasitics come from its latest placed database.
+FLAT_STEPS := check-flat-timing check-clock-tree check-ir-combined
+CHECK_STEPS += $(FLAT_STEPS)
+SELFTEST_STEPS += $(patsubst check-%,selftest-%,$(FLAT_STEPS))
+.PHONY: $(FLAT_STEPS) $(patsubst check-%,selftest-%,$(FLAT_STEPS))
+
+FLAT := $(CHECKS)/flat
+FLAT_TIMEOUT := 1800
+FLAT_TILE_SIGNOFF ?= build/signoff/mjv_tile
+FLAT_TOP_SIGNOFF ?= build/signoff/mjv_top
+FLAT_TOP_DB ?= $(firstword $(wildcard $(foreach stage,final route cts place,$(TOP_BUILD)/$(stage).odb)))
+FLAT_SDC := func=constraints/mjv_top_func.sdc shift=constraints/mjv_top_shift.sdc
+FLAT_CHECK = python3 -B scripts/check_flat_timing.py $(1) --work $(2) --sdc $(3) \
+  --top-netlist $(FLAT_TOP_SIGNOFF)/layout/final.v \
+  --top-spef SS=$(FLAT_TOP_SIGNOFF)/parasitics/SS.spef FF=$(FLAT_TOP_SIGNOFF)/parasitics/FF.spef \
+  $(if $(FLAT_TOP_DB),--top-db $(FLAT_TOP_DB)) --tile-view $(TOP_VIEWS)/mjv_tile_slow.lib \
+  --tile-netlist $(FLAT_TILE_SIGNOFF)/layout/final.v \
+  --tile-spef SS=$(FLAT_TILE_SIGNOFF)/parasitics/SS.spef FF=$(FLAT_TILE_SIGNOFF)/parasitics/FF.spef \
+  --tile-report $(FLAT_TILE_SIGNOFF)/report.json --kit-lib $(KIT_LIB) --threads $(CHECK_THREADS) \
+  --timeout $(FLAT_TIMEOUT) --lock $(FLAT)/lock
+
+check-flat-timing:
+	$(call FLAT_CHECK,timing,$(FLAT),$(FLAT_SDC))
+
+check-clock-tree:
+	$(call FLAT_CHECK,clock-tree,$(FLAT),$(FLAT_SDC))
+
+# One slow functional session on bad constraints serves both self-tests, and each must fail for
+# the reason that its bad input gives.
+FLAT_BAD_SDC := $(FLAT)/selftest/bad_func.sdc
+FLAT_SELFTEST = $(call FLAT_CHECK,$(1),$(FLAT)/selftest,func=$(FLAT_BAD_SDC)) --corners SS
+
+$(FLAT_BAD_SDC): constraints/mjv_top_func.sdc tests/cases/flat_bad_func.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
+selftest-flat-timing: $(FLAT_BAD_SDC)
+	python3 -B scripts/expect_failure.py flat-timing -- $(call FLAT_SELFTEST,timing) | tee $(FLAT)/selftest/timing.txt
+	grep -q '^  check flat-timing: FAIL (.*hold -[0-9.]* ps in func SS' $(FLAT)/selftest/timing.txt
+
+selftest-clock-tree: $(FLAT_BAD_SDC)
+	python3 -B scripts/expect_failure.py clock-tree -- $(call FLAT_SELFTEST,clock-tree) | tee $(FLAT)/selftest/clock_tree.txt
+	grep -q '^  check clock-tree: FAIL (clk insertion [0-9.]* ps in func SS' $(FLAT)/selftest/clock_tree.txt
+
+# Static drop of both levels together
+IR_COMBINED := python3 -B scripts/check_ir_combined.py
+IR_CASE := tests/cases/ir_combined
+
+check-ir-combined:
+	$(IR_COMBINED) --top-ir $(FLAT_TOP_SIGNOFF)/ir --tile-ir $(FLAT_TILE_SIGNOFF)/ir
+
+# A small case worked out by hand: two tiles, VDD over the limit and VSS under it
+selftest-ir-combined:
+	mkdir -p $(FLAT)/selftest
+	python3 -B scripts/expect_failure.py ir-combined -- $(IR_COMBINED) --top-ir $(IR_CASE)/top --tile-ir $(IR_CASE)/tile \
+	  --tiles 2 | tee $(FLAT)/selftest/ir_combined.txt
+	grep -qx '  check ir-combined: FAIL (VDD 3.86% over 3%; VDD 3.86%, VSS 1.90%)' $(FLAT)/selftest/ir_combined.txt
+
+# Standard-cell power at idle, partial and full load
+# The tile's parasitics come with its netlist. The top's final netlist and parasitics are taken
+# once they exist; until then the band is its synthesis netlist with no wires.
+CHECK_POWER_IDLE_MAX := 15
+CHECK_POWER_PARTIAL_MAX := 45
+CHECK_POWER_CYCLES := 1000
+CHECK_POWER_TIMEOUT := 3600
+CHECK_POWER_TILE_SPEF ?= $(CHECK_TILE_NETLIST:.v=.spef)
+CHECK_POWER_TOP_NETLIST ?= $(or $(wildcard $(TOP_BUILD)/final.v),$(TOP_SYNTH)/1_synth.v)
+CHECK_POWER_TOP_SPEF ?= $(if $(filter $(TOP_BUILD)/final.v,$(CHECK_POWER_TOP_NETLIST)),$(TOP_BUILD)/final.spef)
+POWER = python3 -B scripts/check_power.py --tile-spef $(CHECK_POWER_TILE_SPEF) --top-netlist $(CHECK_POWER_TOP_NETLIST) \
+  $(if $(CHECK_POWER_TOP_SPEF),--top-spef $(CHECK_POWER_TOP_SPEF)) --libs $(call kit_libs,$(KIT_VTS),TT) \
+  --tile-lib $(TOP_VIEWS)/mjv_tile_typical.lib --tech-lef $(KIT_TECH_LEF) --lefs $(KIT_CELL_LEFS) \
+  --tile-lef $(TOP_VIEWS)/mjv_tile.lef --cycles $(CHECK_POWER_CYCLES) --idle-limit $(CHECK_POWER_IDLE_MAX) \
+  --partial-limit $(CHECK_POWER_PARTIAL_MAX) --threads $(CHECK_THREADS) --timeout $(CHECK_POWER_TIMEOUT) \
+  --bench-dir $(CHECKS)/power/bench
+
+check-power:
+	$(POWER) --tile-netlist $(CHECK_TILE_NETLIST) --work $(CHECKS)/power/work --report $(CHECKS)/power/report.txt
+
+# The idle figure from the workload run, which must give a ratio of 100%. It reuses the
+# testbench that check-power built.
+selftest-power:
+	python3 -B scripts/expect_failure.py power -- $(POWER) --tile-netlist $(CHECK_TILE_NETLIST) \
+	  --bench-run idle=workload --work $(CHECKS)/power/selftest --report $(CHECKS)/power/selftest/report.txt
 
 # Every step runs, and the summary counts them
 define run_steps
