@@ -46,6 +46,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set report $::env(TOP_BUILD)/reports/final_timing.rpt
+file delete $report
 foreach corner {slow fast} {
   report_checks -corner $corner -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
   report_checks -corner $corner -path_delay min -format full_clock_expanded -digits 1 >> $report
