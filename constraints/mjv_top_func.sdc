@@ -61,8 +61,10 @@ set_output_delay {*}$pclk_outside -max 4000 [get_ports {scan_out[16]}]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[16]}]
 
 # With scan_en low no flop loads from scan_in and nothing reads scan_out, so the
-# chain ports carry no functional data in this mode.
-set_false_path -from [get_ports {scan_in[*]}]
+# chain ports carry no functional data in this mode. The first flop's scan input keeps
+# its hold check, which the cell times whatever scan_en is, so that the flow repairs
+# hold from scan_in as shift mode needs it.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Crossings between clk and pclk

@@ -67,9 +67,10 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb flow/top/droute.tcl
 TOP_ECO_SETUP_MARGIN := 5
 TOP_ECO_HOLD_MARGIN := 5
 TOP_ECO_VT_ORDER := R L SL
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_SDC) flow/top/eco.tcl
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_SDC) flow/top/eco.tcl flow/top/eco_apply.tcl
 	export TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  TOP_ECO_VT_ORDER='$(TOP_ECO_VT_ORDER)' TOP_RCX_RULES=$(TOP_RCX_RULES); $(call top_stage,eco.tcl,eco)
+	$(call top_stage,eco_apply.tcl,eco_apply)
 
 # Fill, final database, netlist, DEF and parasitics
 TOP_FILL_CELLS := $(TILE_FILL_CELLS)

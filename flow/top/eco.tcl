@@ -150,11 +150,11 @@ set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: after, setup WNS %.1f ps, hold WNS %.1f ps" $setup_after $hold_after]
 
 # Record of the change
+# Extraction dropped the router's patches from this session's database, so the swaps are
+# applied to the routed database in a session of their own (eco_apply.tcl).
 set channel [open $::env(TOP_BUILD)/eco_changes.txt w]
 dict for {name swap} $swaps {
   lassign $swap inst original
   puts $channel "$name $original [[$inst liberty_cell] name]"
 }
 close $channel
-
-write_checkpoint eco
