@@ -14,11 +14,15 @@ tile-2    tile      detailed placement                 +20.2       0.0         -
 tile-3    tile      clock tree, repair, global route   -5.2        -18.7       +3.0        0           --     --             tile-placement
 tile-4    tile      routed, whole sign-off run         -9.5        -11.0       +6.5        0           0      3,359          tile-signoff
 tile-5    tile      ECO, whole sign-off run            +12.3       0.0         +6.5        0           0      3,359          tile-signoff
+tile-6    tile      same database, whole sign-off run  +12.3       0.0         +6.5        0           0      3,359          tile-signoff
+tile-6c   tile      clean checkout, whole sign-off     +12.3       0.0         +6.5        0           0      3,359          tile-signoff
 top-1     top       global route                       -1905       -39,800     --          0           --     87,588         top-placement
 top-2     top       detailed placement                 -122.9      -1,578      --          --          --     87,565         top-placement
 top-3     top       global route                       -67.1       -250.2      --          0           --     87,405         top-placement
 top-4     top       global route                       -21.0       -26.5       --          0           --     87,405         top-placement
 top-5c    top       clock tree, repair                 0.0         0.0         -0.16       --          --     87,654         top-clock-tree
+top-6     top       routed, sign-off without drc       -64.0       -244.7      -5.9        0           0      87,936         top-route
+top-7     top       routed, ECO, sign-off to drc       +2.2        0.0         -16.9       0           --     --             top-route
 ========  ========  =================================  ==========  ==========  ==========  ==========  =====  =============  ==========================
 
 The sizing choice is recorded in sizing. Hold before the clock tree (tile-1) is on scan inputs

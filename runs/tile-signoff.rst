@@ -66,3 +66,24 @@ hold slack, fast (ps)          +6.5          +6.5
 power, full-load workload      6.29 mW      6.29 mW
 router violations              0             0
 =============================  ============  ============
+
+tile-6: the same tile, views from the tile flow alone
+------------------------------------------------------
+
+The tile's views are now written by the tile flow only (``flow/tile/7_views.tcl``, one corner
+a session, from an SDC without driving cells), and the top reads them from there. Run tile-6
+is ``signoff run signoff/mjv_tile.toml --record`` on the unchanged ECO database after that
+change. It gave SIGNOFF PASS with 26 checks and figures equal to tile-5's, so
+``runs/signoff.csv`` did not change. The top's sign-off runs read this run for their check
+``levels``.
+
+tile-6c: rebuilt from a clean checkout
+--------------------------------------
+
+``make -j 3 signoff`` on a fresh clone with an empty build folder and an empty ``HOME``
+rebuilt the tile from synthesis to its views in 43 minutes (detailed routing 33 of them, at
+8 threads beside other work), and its sign-off run passed with 27 checks, ``record`` among
+them: all 18 recorded figures lie within 2% of tile-5's. The rebuilt ECO netlist is
+byte-for-byte the one in this checkout's build folder, and the ECO summary is the same
+(setup +12.0 ps and hold +6.4 ps by the flow's own extraction, five swaps). The top's part
+of that rebuild is recorded in the top's run record.

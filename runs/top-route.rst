@@ -1,0 +1,100 @@
+Top routing
+===========
+
+Runs top-6 to top-8 take the top from its clock tree through global and detailed routing,
+fill, extraction and the GDS, with the band's scan chains stitched after global placement.
+The tile views come from the tile's ECO database (run tile-6) and are written by the tile flow
+alone, one corner a session.
+
+Scan and global route
+---------------------
+
+The band's 2,729 flops became scan flops after the power grid. After global placement the
+2,380 ``clk`` flops were cut in order along the band into 16 shares of 148 or 149, each
+appended to one column chain of the tiles, and the 349 ``pclk`` flops form chain 16. Chains 0
+to 15 are 3,568 to 3,573 flops long, four tiles' chains and a band share.
+
+The first global route from the clock tree did not converge. With clock nets held to M6 and M7,
+the router dropped the double-spacing rule that the tree builder had put on the band's leaf
+nets one net at a time, each after 50 further iterations, and was stopped after about 20
+minutes. A probe without those rules cleared the overflow in 9 iterations, so the tree builder
+now runs with ``-apply_ndr none``. The trunk and H-tree keep their own double-width,
+double-spacing rule. A global layer adjustment of 0.25 left 19 gcells over and was dropped.
+
+Detailed route and extraction (top-6)
+-------------------------------------
+
+=========================================  ===============
+figure                                     top-6
+=========================================  ===============
+global route overflow                      0
+setup / hold at global route (ps)          +0.1 / +5.0
+detailed route                             27 min, 0 violations after 6 iterations
+setup WNS after extraction, slow (ps)      -64.0
+hold WNS after extraction, fast (ps)       -5.9
+pins over the 320 ps slew limit (slow)     529
+static drop in the top (signoff)           1.11% of 0.7 V
+power at the workload (signoff)            109.9 mW, of which 100.6 mW in the tiles
+=========================================  ===============
+
+The extracted route was much slower than its estimate on long nets. The worst setup path runs
+from ``u_band.u_timer.dead_mask[188]`` to ``g_tile[15].u_tile/dead_mask[8]`` and ends with a
+1.44 ns slew at the tile pin, after an INVx3 drives 70 fF of wire up the channel. A wire from
+the tile array down to the band, 175 um long, came out at 42 fF against 30 fF estimated. The
+APB read data's upper bits were held low through one shared tie cell, whose routed net gave
+1.17 ns of slew at 15 port buffers. Hold missed at the fast corner on ``res_data`` bits.
+
+A signoff run on a copy of this layout, with every check but lock, bench, coverage, mutants,
+gatesim and drc, failed structure (the always-zero read data bits, now listed), crossings
+(381 crossings unlisted, now listed), slack and electrical. Placement, grid, routing, lvs,
+ir, power, macros, corners, parasitics, clocks, sdc, constrained, exceptions and levels
+passed. ``structure`` and ``crossings`` then passed with the new entries on the same layout.
+
+Changes for top-7
+-----------------
+
+- Every tied pin gets its own tie cell before global placement.
+- The flow's constraints set a 200 ps slew limit, so that repair leaves room for the
+  extraction's longer wires, and a tile's inputs, which carry no limit of their own, are
+  covered too.
+- Hold repair at global route works to a 15 ps margin.
+- A post-route ECO stage repairs slew, setup and hold on the extracted route, legalizes only
+  new and resized cells, and routes the changed nets again.
+
+Second route and sign-off run (top-7)
+-------------------------------------
+
+=========================================  ===============  ===============
+figure                                     top-6            top-7
+=========================================  ===============  ===============
+setup / hold at global route (ps)          +0.1 / +5.0      +2.3 / +14.2
+hold buffers at global route               296              1,660
+detailed route                             27 min, 0        24 min, 0
+setup / hold on the extracted route (ps)   -64.0 / -5.9     -24.9 / +10.9
+worst slew on the extracted route (ps)     1,193            273
+=========================================  ===============  ===============
+
+The one setup miss of top-7 was the scan input of ``u_band.u_claim.g_in[2].r2[8]``, at the
+end of a long wire from a tile's chain output. A first ECO repaired it and 124 slew misses
+against the flow's 200 ps limit with 129 new buffers, and then routed the 261 changed nets
+again. The incremental detailed route reported 1.9 million violations after its first pass
+and was stopped, and so was a second try that had changed only 7 nets. An earlier try of the
+same stage on top-6, with 5,121 new buffers, spent over 40 minutes in the incremental global
+route and was stopped too. The ECO now swaps threshold flavours only, as the tile's does: three
+swaps took setup to +2.2 ps with hold at +10.9 ps.
+
+``signoff run signoff/mjv_top.toml --record`` on top-7 was stopped during ``drc`` (199 of 266
+windows done after 21 minutes, at 6 cores beside other runs). Of the checks that had ended, 22
+passed and three failed:
+
+- routing: 16,411 minimum-area markers on M2 and some 11,000 more on M3 to M6. The ECO had
+  written its database after extraction, which drops the router's patches. The swaps are now
+  applied to the routed database in a session of their own.
+- lvs, item gds/wires: four short M2 wires of the database are missing from the GDS, where
+  KLayout's DEF reader joins a 3 nm segment to its neighbour
+  (``( 142500 * ) ( 142497 * 0 )``). The same layout streamed with ``joined_paths`` set gave
+  the same four misses. We expect them to go with the patches, since top-6 passed lvs.
+- slack, hold in shift mode: -16.9, -20.3 and -23.6 ps at the slow, typical and fast corners
+  from ``scan_in[16]`` to the scan input of ``u_band.u_reset.u_preset_sync.stage1``, the first
+  flop of chain 16. The functional constraints cut every path from the chain inputs, so the
+  flow never repaired it. They now cut only setup from them.
