@@ -90,8 +90,9 @@ puts "eco: [llength $failing] endpoints under $::env(TOP_ECO_SETUP_MARGIN) ps of
 # Swaps
 # Each round takes the endpoint's worst path and makes the one swap on it that gains most,
 # among those that keep hold through the cell at or above the hold margin (or where it was,
-# if it was already lower), until the endpoint meets the margin. Registers, the tiles and the
-# clock tree keep their cells.
+# if it was already lower), until the endpoint meets the margin. The launching register, the
+# tiles and the clock tree keep their cells; the capturing register may swap for its shorter
+# setup time.
 set swaps [dict create]
 foreach endpoint $failing {
   set pin [get_pins $endpoint]
@@ -112,6 +113,7 @@ foreach endpoint $failing {
         lappend cells [$path_pin instance]
       }
     }
+    lappend cells [$pin instance]
     set best ""
     set best_slack $slack
     foreach inst $cells {
@@ -155,6 +157,6 @@ puts [format "eco: after, setup WNS %.1f ps, hold WNS %.1f ps" $setup_after $hol
 set channel [open $::env(TOP_BUILD)/eco_changes.txt w]
 dict for {name swap} $swaps {
   lassign $swap inst original
-  puts $channel "$name $original [[$inst liberty_cell] name]"
+  puts $channel "[[sta::sta_to_db_inst $inst] getName] $original [[$inst liberty_cell] name]"
 }
 close $channel

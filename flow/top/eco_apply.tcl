@@ -10,7 +10,7 @@ set channel [open $::env(TOP_BUILD)/eco_changes.txt]
 set swapped 0
 foreach line [split [read $channel] \n] {
   if {$line eq ""} continue
-  lassign $line name original replacement
+  lassign [split $line " "] name original replacement
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $original} {
     error "eco: $name is not a $original in the routed database"
