@@ -4,7 +4,7 @@ SIGNOFF_CORES := 4
 SIGNOFF_FLAGS :=
 SIGNOFF_LOG := build/signoff-make.log
 
-.PHONY: signoff signoff-steps signoff-tile signoff-top signoff-checks layout
+.PHONY: signoff signoff-steps signoff-tile signoff-top layout
 
 # Layout of both levels, down to the GDS and the tile's views
 layout: tile-views top-gds
@@ -21,16 +21,14 @@ signoff-top: top-gds signoff-tile
 	  || { tail -n 40 build/signoff-top.log; exit 1; }
 	tail -n 1 build/signoff-top.log
 
-# The own checks read the final netlists and the sign-off runs of both levels
-signoff-checks: signoff-top
-	$(MAKE) --no-print-directory checks
+signoff-steps: signoff-tile signoff-top
 
-signoff-steps: signoff-tile signoff-top signoff-checks
-
-# The whole rebuild, with its wall time. Run it as make -j 3 signoff.
+# The whole rebuild, with its wall time. Run it as make -j 3 signoff. The own checks run
+# after both sign-off runs whatever their verdicts, since they read their outputs.
 signoff:
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	began=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory -k signoff-steps 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
+	$(MAKE) --no-print-directory checks 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - began )) s wall time, exit status $$status" | tee -a $(SIGNOFF_LOG); \
 	exit $$status

@@ -23,7 +23,10 @@ top-4     top       global route                       -21.0       -26.5       -
 top-5c    top       clock tree, repair                 0.0         0.0         -0.16       --          --     87,654         top-clock-tree
 top-6     top       routed, sign-off without drc       -64.0       -244.7      -5.9        0           0      87,936         top-route
 top-7     top       routed, ECO, sign-off to drc       +2.2        0.0         -16.9       0           --     --             top-route
+top-8     top       routed, ECO, sign-off to drc       -0.24       -0.24       +11.4       0           0      --             top-route
+top-9     top       routed, ECO, whole sign-off run    +1.3        0.0         +11.4       0           19     88,082         top-route
 ========  ========  =================================  ==========  ==========  ==========  ==========  =====  =============  ==========================
 
-The sizing choice is recorded in sizing. Hold before the clock tree (tile-1) is on scan inputs
+The DRC column counts router violations until top-8 and the sign-off deck's markers for top-9.
+The own checks on the final layout are recorded in own-checks. The sizing choice is recorded in sizing. Hold before the clock tree (tile-1) is on scan inputs
 and was left for repair after the tree.

@@ -98,3 +98,57 @@ passed and three failed:
   from ``scan_in[16]`` to the scan input of ``u_band.u_reset.u_preset_sync.stage1``, the first
   flop of chain 16. The functional constraints cut every path from the chain inputs, so the
   flow never repaired it. They now cut only setup from them.
+
+Third route and the sign-off pass (top-8, top-9)
+------------------------------------------------
+
+top-8 is the flow from placement with the functional constraints cutting only setup from the
+chain inputs, and with the ECO's swaps applied to the routed database. Global route gave
+setup +2.3 ps and hold +14.2 ps (1,661 hold buffers), detailed route 20 minutes and no
+violation. On the extracted route the ECO found setup at -34.0 ps and hold at +11.4 ps, and
+four buffer swaps left -0.2 ps at the scan input of ``u_band.u_claim.g_group_reg[3].key[18]``,
+the end of tile 15's chain 3, where no swap on the path gained. The sign-off run on top-8 (its
+drc not finished) failed only ``slack``::
+
+  fail setup/func/SS: -0.00024 ns (at least 0), g_tile[15].u_tile/scan_out[3] to
+  u_band.u_claim.g_group_reg[3].key[18]$_DFF_P_/SI; 1 of 11761 endpoints miss
+
+The cell times that scan input in every mode, whatever ``scan_en`` holds. top-9 is top-8 with
+the ECO also allowed to swap the capturing flop: ``key[18]`` in SLVT took the endpoint to
++2.0 ps and the top to +1.3 ps by the flow's extraction, with five cells changed in all.
+
+``signoff run signoff/mjv_top.toml --record`` on top-9 passed 28 checks, among them slack in
+both modes at every corner (setup +1.28 ps, hold +11.4 ps), electrical, clocks (the top's own
+registers: latency 521 ps, skew 98 ps), routing, lvs, ir (1.02% against the top's 2%), power
+(110.6 mW at the workload, 100.6 mW of it in the tiles by their own run), crossings,
+structure, equivalence, the RTL comparison, gate-level simulation, coverage, mutants and
+levels. It failed one::
+
+  fail rule/M6.W.3: 19 of 'M6 vertical width may not be an even integer multiple of its
+  minimum width' at (254.09, 37.33) in mjv_top, (254.19, 37.33) in mjv_top, (171.44, 36.94)
+  in mjv_top and 16 more; stock blocks have none
+
+The markers lie on the clock trunk and H-tree, whose rule doubles the width on M6 and M7: the
+router jogged some of those nets vertically on M6, where the deck forbids an even multiple of
+the minimum width. The deck ran on 266 of the die's 1,330 windows and took 49 minutes at 6
+cores. The miss is listed in ``signoff/pending``. Its cure, an odd width multiple on M6 or no
+non-preferred M6 on the trunk's nets, needs another route and sign-off run, which did not fit.
+
+A rebuild of the same commit as top-8 from a clean checkout (``make -j 3 signoff``, the tile
+part in tile-6c) gave the same layout faults: the same 19 M6.W.3 markers in drc and the same
+-0.24 ps setup miss.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make -j 3 signoff`` ran in a fresh clone with an empty build folder and an empty ``HOME``,
+beside the runs above. It was stopped twice to bring the clone up to a fixed ECO stage, and
+make then took up from the first stage whose inputs had changed. The three parts took 53
+minutes (synthesis and the tile to its views, the top to its clock tree), 33 minutes (the
+tile's sign-off run, restarted, and the top's global route) and 107 minutes (the top from
+placement to its GDS beside the tile's sign-off run, then the top's sign-off run), 3 hours
+13 minutes in all at 8 threads for the flow and 4 cores for each sign-off run, on a machine
+shared with other runs. The tile passed (tile-6c). The top failed drc and slack as top-8
+did, and ``record``, because ``runs/signoff.csv`` held no row for the top at that commit.
+The own checks did not run at the end of it: make skipped them once the top's sign-off run
+had failed, and ``make signoff`` now runs them whatever the verdicts.

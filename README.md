@@ -8,42 +8,47 @@ cycles, is configured over APB at 100 MHz, and is built on ASAP7 as a hard macro
 levels: sixteen copies of one hardened tile (`mjv_tile`, one 22.5-degree sector each) in a
 4 x 4 array above a band of top-level logic (`mjv_top`).
 
-![The top after global route: 16 tiles above the band](doc/images/mjv_top_groute.png)
+![The routed top: 16 tiles above the band](doc/images/mjv_top_final.png)
 
-The picture shows the top after global route (run top-4 in runs/): the tiles in light blue,
-the band's logic cells in blue and its flops in orange.
+The picture shows the routed top of run top-8 in runs/: the tiles in light blue, the band's
+logic cells in blue, its flops in orange and the clock tree's buffers in red.
 
-**The design is not signed off.** The tile gives SIGNOFF PASS (run tile-5: 26 checks passed,
-the rest not applicable), on a database built step by step in this checkout's build folder
-and closed by an ECO stage; a `make signoff` rebuild from a clean checkout has not been run
-yet. The top is placed, globally routed and has its clock tree; its detailed routing and its
-sign-off run are open. Figures below name the run in runs/ that gave them.
+**The design is not signed off.** The tile gives SIGNOFF PASS, also when rebuilt from a
+clean checkout (runs tile-6 and tile-6c: 26 and 27 checks passed, the rest not applicable).
+The top, routed with its clock tree and closed by an ECO stage, passes 28 of its 29 checks
+(run top-9) and fails one: `drc`, with 19 markers of rule M6.W.3 where the clock trunk's
+double-width rule jogs vertically on M6. That miss and the project's own clock-skew miss
+(119 ps against 100 ps over every flop) stand in `signoff/pending`. Figures below name the run
+in runs/ that gave them.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, WNS >= 0 | tile +12.3 ps by sign-off after its ECO; top's own paths 0 ps after its clock tree and repair, estimated wires | tile-5, top-5c |
-| hold at the fast corner | met | tile +6.5 ps by sign-off; top -0.16 ps at one endpoint, estimated | tile-5, top-5c |
+| compute clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, WNS >= 0 | tile +12.3 ps and top +1.3 ps by sign-off; +1.3 ps timed flat across both levels | tile-6, top-9, checks |
+| hold at the fast corner | met | tile +6.5 ps and top +11.4 ps by sign-off; +6.9 ps flat, inside a tile | tile-6, top-9, checks |
 | latency, first cycle to last word | at most 80 cycles | 71 (bench, workload) | bench |
 | crossing interval | 25 cycles | 25 (bench, workload) | bench |
-| clock insertion delay to every flop | at most 600 ps | 559 ps estimated at the top's placement (259 to the tile pins, up to 299 inside a tile) | top-5c |
-| clock skew | at most 100 ps | 94 ps estimated at the slow corner, 81 at the fast | top-5c |
+| clock insertion delay to every flop | at most 600 ps | 589.5 ps at the slow corner, at a tile's flop, flat | checks |
+| clock skew over every flop | at most 100 ps | **119.0 ps at the slow corner and 105.4 ps at the fast: missed**, band flops 470 to 572 ps against the tiles' 524 to 590 ps | checks |
 | flops behind clock gates | at least 92% | 97.7% of 57,465 flops (tile 98.0%, band 92.3%) | checks |
-| idle and partial-load power | at most 15% and 45% of full load | not measured yet; tile at full load 6.29 mW by sign-off | tile-4 |
-| SLVT share of cells | at most 25% | 0.4% of 397,559 cells | checks |
-| tile utilization | 60% at start | 60.6% placed with taps, 67.6% routed | tile-2, tile-4 |
+| idle and partial-load power | at most 15% and 45% of full load | {POWER_RATIOS} | checks |
+| SLVT share of cells | at most 25% | 0.3% of 407,241 cells | checks |
+| tile utilization | 60% at start | 60.6% placed with taps, 67.6% routed; die 72.900 x 72.900 um | tile-2, tile-6 |
 | channels between tiles | at most 12 um | 10.04 um between columns, 10.26 um between rows | top-4 |
-| routing layers | tile M1-M5, top M1-M7, M8-M9 supply | tile by sign-off; top set by the flow, not yet checked | tile-4 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20% by sign-off; top not measured yet | tile-4 |
-| global-route overflow | none | tile 0, top 0 | tile-3, top-4 |
-| cells | about 415,000 placed | 397,559 placed and repaired (16 x 23,886 in the tile, 15,383 in the band) | checks |
+| routing layers | tile M1-M5, top M1-M7, M8-M9 supply | by sign-off at both levels | tile-6, top-9 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20% and top 1.02% by sign-off; both together VDD 1.19%, VSS 1.22% | tile-6, top-9, checks |
+| global-route overflow | none | tile 0, top 0 | tile-3, top-9 |
+| cells | about 415,000 placed | 407,241 placed, filler aside (16 x 23,886 in the tile, 25,065 in the band) | checks |
 
-The figures marked "checks" come from the project's own scripts (`make checks`), which cover
-what `signoff` does not measure: a four-state reset simulation, a scan shift through every
-chain, the clock-gating share and the SLVT share. The top's scan shift cannot run until its
-chains are stitched, and the power at idle and partial load, flat timing across the levels and
-the combined IR drop are not written yet.
+The figures marked "checks" come from the project's own scripts (`make checks`, run on the
+final netlists and the sign-off runs of both levels), which cover what `signoff` does not
+measure: flat timing through both levels at the slow and fast corners in both modes, clock
+insertion and skew at every flop, standard-cell power at the typical corner over the bench's
+idle, partial-load and workload runs, the static drop of both levels together, a four-state
+reset simulation, a scan shift through all 17 chains of the top and the four of the tile, and
+the clock-gating and SLVT shares. Each has a self-test in which it fails on a bad input
+(`make checks-selftest`). The clock-path slew check does not apply: no SDC limits clock slew.
 
 ## Tools
 
@@ -58,19 +63,33 @@ The test command is
 
     make ci
 
-which runs `signoff` on the function of both levels (lock, design description and the
-testbench), the tile from synthesis through detailed placement with its checks (unconstrained
-endpoints, constraints that match nothing, illegal placement, unconnected supplies, the
-floorplan and scan check and its self-test), and `signoff --early` on the placed tile and on
-the top's synthesized netlist. `.ci/run` calls it.
+which runs `signoff` on the function of both levels (lock, design description, the
+testbench, coverage and mutants), the tile from synthesis through detailed placement with its
+checks (unconstrained endpoints, constraints that match nothing, illegal placement,
+unconnected supplies, the floorplan and scan check and its self-test), and `signoff --early`
+on the placed tile and on the top's synthesized netlist, with tile views written from the
+placed tile. `.ci/run` calls it. A clean clone with an empty `HOME` passed it in 23 minutes
+(1,388 s), over the 20-minute aim, mostly in mutants.
 
-CI also runs mutants at both levels (the top's last run: 30 of 30 caught over all modules and
-17 of 20 in control logic). A clean CI run takes about 25 to 45 minutes, over its 20-minute
-aim, mostly in mutants.
+    make -j 3 signoff
 
-Other targets: `make tile-views` (the routed tile, its GDS, LEF and Liberty views),
-`make top-groute`, `make checks`, `make checks-selftest`, `make pictures`. Results go to
-`build/`, which may be a link to a cache folder.
+rebuilds both levels from the committed files to their GDS and views, runs `signoff` whole
+on the tile and then the top, and the own checks (`make checks`), and logs each step and the
+wall time to `build/signoff-make.log`. Its record from a clean checkout is in runs/ (tile-6c
+and the top's run record).
+
+Other targets: `make tile-views` (the routed tile, its GDS, LEF, netlist, parasitics and a
+Liberty view for each corner), `make top-gds` (the routed top and its GDS), `make checks`,
+`make checks-selftest` (each own check on a bad input, which must fail), `make pictures`.
+Results go to `build/`, which may be a link to a cache folder.
+
+## RTL freeze
+
+The RTL is frozen at commit 16cc4a1 ("Return candidate words through one input register a
+column"), the last change to `rtl/`; none of the layout and sign-off runs since then called
+for another. A change after the freeze needs a reason from a report, a review or a failing
+test. At the freeze the tile's 60% utilization gives a die of 72.900 x 72.900 um, 5,314.4
+um2 (core 70.74 um square), for `die_area_um2` in the limits.
 
 ## Layout of the repository
 
