@@ -24,7 +24,9 @@ clock-tree         FAIL    insertion 589.5 ps (limit 600) at the slow corner, bu
                            ps at the slow corner and 105.4 ps at the fast (limit 100)
 ir-combined        PASS    VDD 1.19%, VSS 1.22% (limit 3%): the top's drop at tile 5 plus the
                            tile's own worst
-power              @@POWER_RESULT@@
+power              PASS    typical corner, 1,000 cycles of each bench run on the final
+                           netlists: idle 8.25 mW (4.5%), partial load 42.07 mW (22.9%), full
+                           load 183.38 mW, of which 167.21 mW in the 16 tiles
 =================  ======  ===================================================================
 
 Clock skew
@@ -51,3 +53,20 @@ minutes and 6.4 GB. The worst functional setup path is inside the band
 worst hold ``u_band.u_timer.dead_mask[14]`` into tile 1, +13.6 ps. An earlier run on the
 placed top with estimated wires had shown -190 ps at the tile edge, on nets from the band to
 the far tiles that its repair had not yet buffered.
+
+Power
+-----
+
+The bench runs ``idle``, ``partial`` and ``workload`` on the final netlists, recording each
+tile's ports; each tile netlist is then replayed alone from its recording and the band from
+the top's ports, and every replay matches the recorded outputs. OpenROAD reads the activity
+per instance and gives power at the typical corner with each level's extracted parasitics.
+The full-load figure covers only the loaded windows, so a tile reads about 10.4 mW here
+against the 6.29 mW that sign-off reports over its whole workload run. The simulation has no
+delays, so glitches are not counted. The Verilator builds of the top took 38 minutes from
+scratch on the shared machine.
+
+Not run at the end: ``make checks-selftest``. Each self-test was seen to fail on its bad
+input when its check was written: the flat and clock-tree self-tests on the placed top with
+estimated wires, the power self-test on top-6, the top's scan-shift self-test on an earlier
+globally routed top, and the others on the tile of tile-6.

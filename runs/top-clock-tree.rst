@@ -37,3 +37,8 @@ global route does not yet read the tree's checkpoint or hold the clock nets to M
 hold misses by 0.16 ps at ``u_band.u_ingress.g_ob_in[1].data[14]``. One launch stopped inside
 ``repair_timing -setup`` with exit code 1 and no message, and the same script then completed
 twice.
+
+The routed top (top-route) settled these: global route reads the tree's checkpoint with clock
+nets on M6 and M7, the views come from the rebuilt tile, and hold is met by sign-off. On the
+routed top, insertion at every flop is 589.5 ps, but the skew over every flop is 119 ps at the
+slow corner, over the limit (own-checks).

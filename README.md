@@ -32,7 +32,7 @@ in runs/ that gave them.
 | clock insertion delay to every flop | at most 600 ps | 589.5 ps at the slow corner, at a tile's flop, flat | checks |
 | clock skew over every flop | at most 100 ps | **119.0 ps at the slow corner and 105.4 ps at the fast: missed**, band flops 470 to 572 ps against the tiles' 524 to 590 ps | checks |
 | flops behind clock gates | at least 92% | 97.7% of 57,465 flops (tile 98.0%, band 92.3%) | checks |
-| idle and partial-load power | at most 15% and 45% of full load | {POWER_RATIOS} | checks |
+| idle and partial-load power | at most 15% and 45% of full load | idle 8.25 mW (4.5%) and partial load 42.07 mW (22.9%) of 183.38 mW at full load, typical corner, over 1,000 cycles of each bench run | checks |
 | SLVT share of cells | at most 25% | 0.3% of 407,241 cells | checks |
 | tile utilization | 60% at start | 60.6% placed with taps, 67.6% routed; die 72.900 x 72.900 um | tile-2, tile-6 |
 | channels between tiles | at most 12 um | 10.04 um between columns, 10.26 um between rows | top-4 |
