@@ -10,7 +10,7 @@ levels: sixteen copies of one hardened tile (`mjv_tile`, one 22.5-degree sector 
 
 ![The routed top: 16 tiles above the band](doc/images/mjv_top_final.png)
 
-The picture shows the routed top of run top-8 in runs/: the tiles in light blue, the band's
+The picture shows the routed top of run top-9 in runs/: the tiles in light blue, the band's
 logic cells in blue, its flops in orange and the clock tree's buffers in red.
 
 **The design is not signed off.** The tile gives SIGNOFF PASS, also when rebuilt from a
