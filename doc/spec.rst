@@ -208,7 +208,11 @@ root to any tile clock pin                                                   249
 A branch from the root feeds the band, where clock tree synthesis builds only the band's leaf
 nets, balanced to the tiles' mean flop arrival. The trunk and H-tree buffers are placed by script
 from the tile positions, use large LVT or SLVT buffers, and are routed on M6 and M7 with double
-width and double spacing.
+spacing and triple width. The plan's double width cannot be drawn on these layers: the kit's
+rules M6.W.3 and M7.W.3 forbid a wire width across the layer's direction that is an even
+multiple of the minimum (run top-9 broke M6.W.3 at 19 short stubs of the trunk). Triple width
+is the nearest legal width at or above double; it lowers the trunk's resistance further and
+takes one more track a wire.
 
 ========================================================  ======  ============
 clock budget at the slow corner                           ps      limit, ps

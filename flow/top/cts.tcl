@@ -149,8 +149,12 @@ foreach iterm $band_sinks {
   $iterm connect $band_net
 }
 
-# Trunk and tree nets at double width and spacing on M6 and M7
-create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *2}
+# Trunk and tree nets at double spacing and triple width on M6 and M7
+# The kit's rules M6.W.3 and M7.W.3 forbid a width across the layer's direction that is
+# an even multiple of the minimum, so double width is not drawable: in run top-9 its
+# short stubs on M6 broke M6.W.3 at 19 places. Triple width is the nearest legal width
+# at or above double.
+create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *3}
 foreach net [$block getNets] {
   if {[string match clock_* [$net getName]] && $net ne $band_net} {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -278,6 +282,38 @@ dict for {group latencies} $groups {
 detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals "band balanced"
+
+# A gate fed from the band entry skips the band buffer and the leaf tree's top level,
+# and can come out early: in run top-9 the configuration group reached its flops some
+# 45 ps before the band's mean and set the global skew (119 ps). Each gated group still
+# more than 20 ps ahead of the band's mean gets a delay stage on its gate's clock pin,
+# for up to four rounds.
+for {set round 0} {$round < 4} {incr round} {
+  worst_slack -max
+  set groups [band_groups]
+  set band_mean [lindex [statistics [concat {*}[dict values $groups]]] 1]
+  set staged 0
+  dict for {group latencies} $groups {
+    lassign $group kind inst
+    set mean [lindex [statistics $latencies] 1]
+    if {$kind eq "gate" && $mean < $band_mean - 20.0} {
+      puts [format "gate %s: mean %.1f ps against %.1f, one delay stage on its clock pin" \
+        [$inst getName] $mean $band_mean]
+      set clock_pin [$inst findITerm CLK]
+      set feed [add_buffer [$inst getName]_clock_delay$round $delay_master \
+        {*}[lmap value [$inst getLocation] { ord::dbu_to_microns $value }] [$clock_pin getNet]]
+      $clock_pin disconnect
+      $clock_pin connect $feed
+      incr staged
+    }
+  }
+  if {$staged == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+report_clock_arrivals "early groups delayed"
 
 # Band delay
 # The band's flops must meet the tiles' flops, which lie a whole tile tree below their

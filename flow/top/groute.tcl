@@ -17,7 +17,8 @@ set_wire_parasitics
 set_propagated_clock [all_clocks]
 
 # Global route
-# Clock nets stay on M6 and M7, where the trunk and H-tree carry their double-width rule.
+# Clock nets stay on M6 and M7, where the trunk and H-tree carry their triple-width,
+# double-spacing rule.
 file mkdir $::env(TOP_BUILD)/reports
 set_routing_layers -signal M2-M7 -clock M6-M7
 pin_access
@@ -105,25 +106,3 @@ foreach net [$block getNets] {
 }
 puts [format "band north edge at y = %.3f um: %d nets cross it" [ord::dbu_to_microns $edge] $crossing]
 
-# Capacity and usage of the vertical layers in the two gcell rows around the edge
-set grid [$block getGCellGrid]
-set rows [$grid getGridY]
-set row [expr {[lsearch -sorted -integer -bisect $rows $edge]}]
-set columns [llength [$grid getGridX]]
-foreach layer_name {M3 M5 M7} {
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  set capacity 0.0
-  set usage 0.0
-  set overflowing 0
-  for {set column 0} {$column < $columns} {incr column} {
-    foreach r [list [expr {$row - 1}] $row] {
-      set c [$grid getCapacity $layer $column $r]
-      set u [$grid getUsage $layer $column $r]
-      set capacity [expr {$capacity + $c}]
-      set usage [expr {$usage + $u}]
-      incr overflowing [expr {$u > $c}]
-    }
-  }
-  puts [format "%s at the band edge: usage %.0f of capacity %.0f (%.0f%%), %d gcells over" $layer_name $usage $capacity \
-    [expr {$capacity > 0 ? 100.0 * $usage / $capacity : 0}] $overflowing]
-}
