@@ -206,7 +206,11 @@ root to any tile clock pin                                                   249
 ===================================================  ======================  ============
 
 A branch from the root feeds the band, where clock tree synthesis builds only the band's leaf
-nets, balanced to the tiles' mean flop arrival. The trunk and H-tree buffers are placed by script
+nets, balanced to the tiles' mean flop arrival. The tree builder does not balance gated groups
+against free branches, so the tree stage does it by script: a group whose flops land well after
+the band's mean takes its clock from the band branch's entry, a gated group more than 20 ps
+ahead of the mean gets a delay stage on its gate's clock pin, and delay stages ahead of the
+band entry then bring the band's mean to the tiles'. The trunk and H-tree buffers are placed by script
 from the tile positions, use large LVT or SLVT buffers, and are routed on M6 and M7 with double
 spacing and triple width. The plan's double width cannot be drawn on these layers: the kit's
 rules M6.W.3 and M7.W.3 forbid a wire width across the layer's direction that is an even

@@ -34,6 +34,8 @@ TOP_ROUTE_SETUP_LIMIT := -20
 TOP_ECO_SETUP_MARGIN := 5
 TOP_ECO_HOLD_MARGIN := 5
 TOP_ECO_VT_ORDER := R L SL
+# Buffer that the ECO puts halfway along a net that breaks a slew or capacitance limit
+TOP_ECO_BUFFER := BUFx6f_ASAP7_75t_L
 
 TOP_FILL_CELLS := $(TILE_FILL_CELLS)
 TOP_RCX_RULES := $(TILE_RCX_RULES)
@@ -48,7 +50,7 @@ top_vars_place := $(top_common)
 top_vars_cts := $(top_common)
 top_vars_groute := $(top_common)
 top_vars_droute := $(top_common) TOP_ROUTE_SETUP_LIMIT
-top_vars_eco := $(top_common) TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_VT_ORDER TOP_RCX_RULES
+top_vars_eco := $(top_common) TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_VT_ORDER TOP_ECO_BUFFER TOP_RCX_RULES
 top_vars_final := $(top_common) TOP_FILL_CELLS TOP_RCX_RULES
 top_vars_gds := $(top_common) KIT_TECH_LEF KIT_CELL_LEFS TILE_CELL_GDS TILE_KLAYOUT_TECH
 top_files_floorplan := flow/top/floorplan.tcl

@@ -1,7 +1,7 @@
-# Setup ECO on the routed top: threshold swaps on the failing paths, with the routing kept
-# An incremental detailed route on this top reported 1.9 million violations after its first
-# pass, for 261 changed nets and again for 7, so the ECO changes only what needs no new wire.
-# The flavours of one cell share every metal shape.
+# ECO on the routed top: threshold swaps on the failing paths, with the routing kept, and a
+# buffer on each net that breaks a slew or capacitance limit
+# This session extracts the route and decides; eco_apply.tcl applies the changes to the
+# routed database in a session of its own. The flavours of one cell share every metal shape.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -147,6 +147,49 @@ foreach endpoint $failing {
 }
 puts "eco: [dict size $swaps] cells changed"
 
+# Slew and capacitance
+# A net whose routed wire breaks the library's slew or capacitance limit gets a buffer
+# halfway between its driver and its loads, which eco_apply.tcl inserts and routes. The
+# limits are read at both corners; a violating load pin names its net, and so does a
+# violating driver pin.
+set electrical_nets [dict create]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set electrical_report [sta::redirect_string_end]
+foreach line [split $electrical_report \n] {
+  if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+(-[\d.]+) \(VIOLATED\)} $line -> pin_name slack]} {
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    dict set electrical_nets [[sta::sta_to_db_net $net] getName] $net
+  } elseif {[regexp {VIOLATED} $line]} {
+    error "eco: unread line in the slew and capacitance report: $line"
+  }
+}
+set buffers {}
+dict for {name net} $electrical_nets {
+  set db_net [sta::sta_to_db_net $net]
+  set driver [$db_net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "eco: net $name breaks a slew or capacitance limit and has no driving cell"
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set load_x 0.0
+  set load_y 0.0
+  set loads 0
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set load_x [expr {$load_x + $x}]
+      set load_y [expr {$load_y + $y}]
+      incr loads
+    }
+  }
+  set x [ord::dbu_to_microns [expr {round(($driver_x + $load_x / $loads) / 2.0)}]]
+  set y [ord::dbu_to_microns [expr {round(($driver_y + $load_y / $loads) / 2.0)}]]
+  lappend buffers [list $name $x $y]
+  puts [format "eco: net %s breaks a slew or capacitance limit, a buffer at (%.1f, %.1f) um" $name $x $y]
+}
+
 set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: after, setup WNS %.1f ps, hold WNS %.1f ps" $setup_after $hold_after]
@@ -157,6 +200,10 @@ puts [format "eco: after, setup WNS %.1f ps, hold WNS %.1f ps" $setup_after $hol
 set channel [open $::env(TOP_BUILD)/eco_changes.txt w]
 dict for {name swap} $swaps {
   lassign $swap inst original
-  puts $channel "[[sta::sta_to_db_inst $inst] getName] $original [[$inst liberty_cell] name]"
+  puts $channel "swap [[sta::sta_to_db_inst $inst] getName] $original [[$inst liberty_cell] name]"
+}
+foreach buffer $buffers {
+  lassign $buffer name x y
+  puts $channel "buffer $name $x $y $::env(TOP_ECO_BUFFER)"
 }
 close $channel

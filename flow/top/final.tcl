@@ -53,11 +53,19 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay max -group_path_count 20 -format end -digits 1 >> $report
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [sta::redirect_string_end]
+set channel [open $report a]
+puts $channel $electrical
+close $channel
+set electrical_violations [regexp -all -line {\(VIOLATED\)\s*$} $electrical]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "final: setup WNS %.1f ps, hold WNS %.1f ps" $setup $hold]
+puts [format "final: setup WNS %.1f ps, hold WNS %.1f ps, %d slew, capacitance or fanout violations" \
+  $setup $hold $electrical_violations]
 set summary [open $::env(TOP_BUILD)/final.summary w]
 puts $summary [format "setup_wns_ps %.1f" $setup]
 puts $summary [format "hold_wns_ps %.1f" $hold]
+puts $summary "slew_capacitance_fanout_violations $electrical_violations"
 close $summary
