@@ -152,3 +152,56 @@ shared with other runs. The tile passed (tile-6c). The top failed drc and slack 
 did, and ``record``, because ``runs/signoff.csv`` held no row for the top at that commit.
 The own checks did not run at the end of it: make skipped them once the top's sign-off run
 had failed, and ``make signoff`` now runs them whatever the verdicts.
+
+Fourth route: trunk width and band balance (top-10, top-11)
+------------------------------------------------------------
+
+Two changes at the tree stage (``flow/top/cts.tcl``) answer the two misses of top-9:
+
+- The trunk and H-tree rule is now triple width at double spacing on M6 and M7. The kit's
+  rules M6.W.3 and M7.W.3 forbid a width across the layer's direction that is an even
+  multiple of the minimum, so the double width of the plan cannot be drawn there; triple is
+  the nearest legal width at or above it.
+- A gated band group more than 20 ps ahead of the band's mean gets a delay stage on its
+  gate's clock pin. At the tree stage of top-9 and top-10 the word group (``u_word_gate``)
+  and the configuration group (``u_config_gate``), both fed from the band entry because they
+  had been late, came out 38 and 52 ps ahead of the band's mean once the band's own tree was
+  balanced. One stage each
+  took the band's spread at placement from 351-448 ps to 398-444 ps before the band delay,
+  and the estimated skew over every flop at the tree stage from 96.1 to 58.3 ps (slow) and
+  from 81.8 to 60.6 ps (fast).
+
+The top's stages are now keyed by content as the tile's are, and a clean clone rebuilt the
+top's global and detailed route byte for byte (below).
+
+=========================================  ===============  ===============  ===============
+figure                                     top-9            top-10           top-11
+=========================================  ===============  ===============  ===============
+setup / hold at global route (ps)          +2.3 / +14.2     +1.6 / +14.6     same route
+hold buffers at global route               1,661            1,534            same route
+global route overflow                      0                0                same route
+detailed route                             20 min, 0        29 min, 0        same route
+setup / hold before the ECO (ps)           -34.0 / +11.4    -11.6 / +2.5     -11.6 / +2.5
+ECO                                        5 swaps          5 swaps          5 swaps, 1 buffer
+slew over the library limit (functional)   0                1 (406.6 ps)     0
+setup / hold after the ECO (ps)            +1.3 / +11.4     +6.5 / +2.5      +6.7 / +2.5
+=========================================  ===============  ===============  ===============
+
+Setup and hold here are the flow's own figures on its extraction. The hold figures before and
+after the ECO cover both modes at once (the flow's constraints leave ``scan_en`` free); the
+worst, +2.5 ps, is a shift path into the configuration group, whose capture clock now comes a
+delay stage later: ``u_band.u_ingress.tile_cl_valid[50]`` to the scan input of
+``u_band.u_timer.dead_mask[69]``.
+
+In top-10 one net broke the library's 320 ps slew limit: the scan link from tile 15's chain 2
+into ``u_band.u_claim.g_group_reg[2].key[14]``, where the last repeater (``wire34798``,
+BUFx12f at x = 71 um) drives 221 um of wire, most of it on M2, with 41 fF: 406.6 ps at the
+slow corner. The global route's repair had not seen it. The ECO stage now puts a buffer
+halfway along every net over a slew or capacitance limit and routes the touched nets by an
+incremental global and detailed route, in the session that applies the swaps to the routed
+database (``flow/top/eco_apply.tcl``). A probe on top-10 routed one such buffer clean in 14
+minutes; the stage itself (top-11) took 12 minutes, with 35 router violations after the
+first pass and none after the second. The incremental route that reported 1.9 million
+violations in top-7 ran in the session that had extracted the route, which drops the
+router's patches from its database; we take that to be its cause, but did not run it again
+to show it.
