@@ -25,8 +25,12 @@ top-6     top       routed, sign-off without drc       -64.0       -244.7      -
 top-7     top       routed, ECO, sign-off to drc       +2.2        0.0         -16.9       0           --     --             top-route
 top-8     top       routed, ECO, sign-off to drc       -0.24       -0.24       +11.4       0           0      --             top-route
 top-9     top       routed, ECO, whole sign-off run    +1.3        0.0         +11.4       0           19     88,082         top-route
+top-10    top       routed, ECO, drc-only sign-off     +6.5        0.0         +2.5        0           0      88,431         top-route
+top-11    top       buffer ECO, whole sign-off run     +6.7        0.0         +2.6        0           0      88,431         top-route
 ========  ========  =================================  ==========  ==========  ==========  ==========  =====  =============  ==========================
 
-The DRC column counts router violations until top-8 and the sign-off deck's markers for top-9.
+The DRC column counts router violations until top-8 and the sign-off deck's judged markers
+from top-9. top-10's slack and hold are the flow's own figures on its extraction; top-11's
+are sign-off's. top-11 is the layout that gives SIGNOFF PASS at the top.
 The own checks on the final layout are recorded in own-checks. The sizing choice is recorded in sizing. Hold before the clock tree (tile-1) is on scan inputs
 and was left for repair after the tree.

@@ -2,7 +2,7 @@ Own checks on the final layout
 ==============================
 
 ``make checks`` runs the project's own scripts on the final netlists of both levels (the
-tile's ECO database of tile-6 and the top of top-9) and on the two levels' sign-off runs. Each
+tile's ECO database of tile-6 and the top of top-11) and on the two levels' sign-off runs. Each
 prints one line, ``check NAME: PASS`` or ``FAIL``, and fails when it cannot run. Each is seen
 to fail on a bad input by ``make checks-selftest``.
 
@@ -16,21 +16,54 @@ scan-shift         PASS    tile: 4 chains of 855 to 856 flops, every bit out aft
 scan-shift-top     PASS    17 chains of 3,568 to 3,573 flops (0 to 15) and 349 (16), up to
                            3,773 shifts, every link traced and every bit out on time
 gating             PASS    97.7% of 57,465 flops behind a clock gate (tile 98.0%, band 92.3%)
-slvt               PASS    0.3% of 407,241 cells
-flat-timing        PASS    setup +1.3 ps (func, SS), hold +6.9 ps (func, FF); tile edge
-                           +16.8 / +13.6 ps; inside the tiles hold +6.9 ps against +6.5 ps in
-                           the tile's own run
-clock-tree         FAIL    insertion 589.5 ps (limit 600) at the slow corner, but skew 119.0
-                           ps at the slow corner and 105.4 ps at the fast (limit 100)
+slvt               PASS    0.3% of 406,620 cells
+flat-timing        FAIL    setup -34.9 ps (func, SS) at the tile edge, band to tile 15; hold
+                           +6.4 ps (func, FF), inside a tile; tile edge hold +23.9 ps
+clock-tree         PASS    insertion 557.1 ps (limit 600) and skew 72.1 ps at the slow corner,
+                           74.3 ps at the fast (limit 100)
 ir-combined        PASS    VDD 1.19%, VSS 1.22% (limit 3%): the top's drop at tile 5 plus the
                            tile's own worst
 power              PASS    typical corner, 1,000 cycles of each bench run on the final
-                           netlists: idle 8.25 mW (4.5%), partial load 42.07 mW (22.9%), full
-                           load 183.38 mW, of which 167.21 mW in the 16 tiles
+                           netlists: idle 8.24 mW (4.5%), partial load 41.99 mW (22.9%), full
+                           load 183.28 mW
 =================  ======  ===================================================================
 
-Clock skew
-----------
+The table is for top-11 and the tile of tile-6 (``make checks`` on the main build, in parts:
+gating, SLVT, reset and both scan checks, then power, then flat timing, clock tree and the
+combined drop, the last three with two sessions at a time). The figures of top-9, the layout
+before, are kept below where they explain a change.
+
+Flat timing (top-11)
+--------------------
+
+The one miss is at the tile edge::
+
+  func SS tile edge setup -34.9 ps: u_band.u_timer.r2_track[14]$_SDFF_PP0_/QN ->
+    g_tile[15].u_tile/u_config.fill_r2_track[14]$_DFF_P_/D (clk to clk)
+
+The launching register belongs to the band's configuration group, which now takes its clock
+through a delay stage on its gate (top-route, fourth route): its clock arrives at 525.8 ps,
+against a mean of 483 ps for the group in top-9, where the same path had +16.8 ps. Inside tile 15 the input
+passes three hold buffers that the tile's own flow put there for its input hold budget (274
+ps of the path's 866 ps of data delay). The top's own timing, which reads the tile's Liberty
+view, passes the path, as does sign-off at the top (worst setup +6.7 ps); flat timing, with
+each tile's own netlist, extraction and derated clock tree, does not. The miss stands in
+``signoff/pending``. Cures that fit the flow: an ECO margin on setup at the tile inputs, so
+that the band's repeaters on such paths move to faster flavours, or no delay stage on the
+configuration group with the band entry balanced instead. Neither was run.
+
+Clock skew (top-11)
+-------------------
+
+Over all 57,116 ``clk`` flops the arrival runs from 485.0 ps (``u_band.u_ingress.
+tile_cl_valid[48]``) to 557.1 ps (the reset flop ahead of tile 1's root gate) at the slow
+corner, without derates: the tiles' flops span 498.7 to 557.1 ps and the band's 485.0 to
+542.5 ps. At the fast corner skew is 74.3 ps. The triple-width trunk took about 30 ps off
+the tiles' arrivals against top-9 (523.5 to 589.5 ps), and the delay stages on the two early
+gated groups lifted the band's earliest flop from 470.5 to 485.0 ps.
+
+Clock skew (top-9)
+------------------
 
 Over all 57,116 ``clk`` flops the arrival runs from 470.5 ps (``u_band.u_timer.dead_mask[62]``,
 behind the configuration gate) to 589.5 ps (the reset flop ahead of tile 14's root gate) at
@@ -40,10 +73,10 @@ groups against their mean at placement (top-clock-tree); after routing its earli
 the configuration registers, came out some 50 ps before the tiles. Sign-off's own clock
 check, which counts only the top's registers against its port timing, passes. The miss is
 open: the cure is a delay stage ahead of the early gated groups at the tree stage, which needs
-another route, and there was no time left for one.
+another route, and there was no time left for one. top-11 has that stage; see above.
 
-Flat timing
------------
+Flat timing (top-9)
+-------------------
 
 The four sessions (two modes, SS and FF) read the top's netlist and parasitics from its
 sign-off run and each tile's from the tile's, 16 times with ``-path``; each took about five
@@ -54,8 +87,8 @@ worst hold ``u_band.u_timer.dead_mask[14]`` into tile 1, +13.6 ps. An earlier ru
 placed top with estimated wires had shown -190 ps at the tile edge, on nets from the band to
 the far tiles that its repair had not yet buffered.
 
-Power
------
+Power (top-9)
+-------------
 
 The bench runs ``idle``, ``partial`` and ``workload`` on the final netlists, recording each
 tile's ports; each tile netlist is then replayed alone from its recording and the band from

@@ -42,3 +42,11 @@ The routed top (top-route) settled these: global route reads the tree's checkpoi
 nets on M6 and M7, the views come from the rebuilt tile, and hold is met by sign-off. On the
 routed top, insertion at every flop is 589.5 ps, but the skew over every flop is 119 ps at the
 slow corner, over the limit (own-checks).
+
+top-10 and top-11 put a delay stage on the clock pin of each gated band group that lands more
+than 20 ps ahead of the band's mean at the tree stage (the word and configuration groups),
+and route the trunk and H-tree at triple width. At the tree stage the band's flops then
+spread over 511.8 to 558.4 ps (estimated skew over every flop 58.3 ps slow, 60.6 ps fast).
+On the routed top-11, timed flat: insertion 557.1 ps and skew 72.1 ps at the slow corner,
+74.3 ps at the fast (own-checks). The later launch of the configuration group costs a tile
+edge path 50 ps, which flat timing misses by 34.9 ps (own-checks).

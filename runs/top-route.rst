@@ -205,3 +205,45 @@ first pass and none after the second. The incremental route that reported 1.9 mi
 violations in top-7 ran in the session that had extracted the route, which drops the
 router's patches from its database; we take that to be its cause, but did not run it again
 to show it.
+
+top-10 was not signed off whole. A copy of its layout went through ``signoff run
+signoff/mjv_top.toml --only drc`` (57 minutes at 4 cores), which passed every
+judged rule on the 266 windows and failed only the pending row for M6.W.3, under which
+nothing failed any more. The row was removed.
+
+Sign-off of top-11
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mjv_top.toml --record`` on top-11 gave **SIGNOFF PASS**: 29 checks
+passed, and frozen, antenna, rebuilt, faults and record were not applicable. ``runs/signoff.csv``
+holds its figures. From its report:
+
+=========================================  ==============================================
+figure                                     top-11
+=========================================  ==============================================
+setup, worst over modes and corners        +6.7 ps, func SS
+hold, worst over modes and corners         +2.6 ps, func FF
+clock latency / skew, the top's registers  504 ps / 54 ps at SS (sign-off's clock check)
+clock slew                                 41.3 ps (limit 60)
+worst slew / capacitance                   279.7 ps (limit 320) / 6.5 fF (limit 23.0)
+static drop                                VDD 1.00%, VSS 1.02% (limit 2%)
+power at the workload, typical corner      110.6 mW, of which 100.6 mW in the tiles
+drc                                        0 judged markers on 266 windows; 139,035 in
+                                           16 rules that stock blocks break too
+routing                                    0 opens, 0 shorts, 0 router violations
+=========================================  ==============================================
+
+Worst paths, as the run reports them::
+
+  setup/func/SS  +0.006704 ns  u_band.u_claim.g_in[0].r2[1]$_DFF_P_/QN to
+                               u_band.u_claim.g_group_reg[0].key[9]$_DFF_P_/D
+  hold/func/SS   +0.015029 ns  u_band.u_ingress.tile_cl_valid[50]$_SDFF_PP0_/QN to
+                               u_band.u_timer.dead_mask[69]$_SDFF_PP0_/SI
+  hold/func/FF   +0.002596 ns  cl_data[33] to u_band.u_ingress.g_cl_in[0].data[33]$_DFF_P_/D
+  hold/shift/FF  +0.008302 ns  u_band.u_claim.g_group_reg[3].key[9]$_DFF_P_/QN to
+                               u_band.u_result.column_word[3][14]$_DFF_P_/SI
+
+Hold is the thin side: +2.6 ps on an input port into the ingress registers, whose budget
+counts from the tree's mean arrival, and +8 to +15 ps on scan links into the delayed
+configuration group. The flow repairs hold to a 15 ps margin at global route, which the
+routed wires then eat into.

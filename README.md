@@ -10,36 +10,37 @@ levels: sixteen copies of one hardened tile (`mjv_tile`, one 22.5-degree sector 
 
 ![The routed top: 16 tiles above the band](doc/images/mjv_top_final.png)
 
-The picture shows the routed top of run top-9 in runs/: the tiles in light blue, the band's
+The picture shows the routed top of run top-11 in runs/: the tiles in light blue, the band's
 logic cells in blue, its flops in orange and the clock tree's buffers in red.
 
-**The design is not signed off.** The tile gives SIGNOFF PASS, also when rebuilt from a
-clean checkout (runs tile-6 and tile-6c: 26 and 27 checks passed, the rest not applicable).
-The top, routed with its clock tree and closed by an ECO stage, passes 28 of its 29 checks
-(run top-9) and fails one: `drc`, with 19 markers of rule M6.W.3 where the clock trunk's
-double-width rule jogs vertically on M6. That miss and the project's own clock-skew miss
-(119 ps against 100 ps over every flop) stand in `signoff/pending`. Figures below name the run
-in runs/ that gave them.
+**Both levels give SIGNOFF PASS.** The tile passes (runs tile-6 and tile-6c: 26 and 27 checks,
+the rest not applicable), and so does the top, routed with its clock tree and closed by an ECO
+stage (run top-11: 29 checks passed; frozen, antenna, rebuilt, faults and record not
+applicable). A rebuild of both levels from a clean checkout gave the same layout and passed
+sign-off at both levels again, with the top's recorded figures matched (runs/top-route). One
+of the project's own checks fails: flat timing through both levels misses setup by 34.9 ps
+on one band-to-tile path that the top's own timing, which reads the tile's Liberty view,
+passes. It stands in `signoff/pending`. Figures below name the run in runs/ that gave them.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, WNS >= 0 | tile +12.3 ps and top +1.3 ps by sign-off; +1.3 ps timed flat across both levels | tile-6, top-9, checks |
-| hold at the fast corner | met | tile +6.5 ps and top +11.4 ps by sign-off; +6.9 ps flat, inside a tile | tile-6, top-9, checks |
+| compute clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, WNS >= 0 | tile +12.3 ps and top +6.7 ps by sign-off; **-34.9 ps timed flat across both levels: missed**, on one band-to-tile path | tile-6, top-11, checks |
+| hold at the fast corner | met | tile +6.5 ps and top +2.6 ps by sign-off; +6.4 ps flat, inside a tile | tile-6, top-11, checks |
 | latency, first cycle to last word | at most 80 cycles | 71 (bench, workload) | bench |
 | crossing interval | 25 cycles | 25 (bench, workload) | bench |
-| clock insertion delay to every flop | at most 600 ps | 589.5 ps at the slow corner, at a tile's flop, flat | checks |
-| clock skew over every flop | at most 100 ps | **119.0 ps at the slow corner and 105.4 ps at the fast: missed**, band flops 470 to 572 ps against the tiles' 524 to 590 ps | checks |
+| clock insertion delay to every flop | at most 600 ps | 557.1 ps at the slow corner, at a tile's flop, flat | checks |
+| clock skew over every flop | at most 100 ps | 72.1 ps at the slow corner and 74.3 ps at the fast, flat; band flops 485 to 543 ps against the tiles' 499 to 557 ps | checks |
 | flops behind clock gates | at least 92% | 97.7% of 57,465 flops (tile 98.0%, band 92.3%) | checks |
-| idle and partial-load power | at most 15% and 45% of full load | idle 8.25 mW (4.5%) and partial load 42.07 mW (22.9%) of 183.38 mW at full load, typical corner, over 1,000 cycles of each bench run | checks |
-| SLVT share of cells | at most 25% | 0.3% of 407,241 cells | checks |
+| idle and partial-load power | at most 15% and 45% of full load | idle 8.24 mW (4.5%) and partial load 41.99 mW (22.9%) of 183.28 mW at full load, typical corner, over 1,000 cycles of each bench run | checks |
+| SLVT share of cells | at most 25% | 0.3% of 406,620 cells | checks |
 | tile utilization | 60% at start | 60.6% placed with taps, 67.6% routed; die 72.900 x 72.900 um | tile-2, tile-6 |
 | channels between tiles | at most 12 um | 10.04 um between columns, 10.26 um between rows | top-4 |
-| routing layers | tile M1-M5, top M1-M7, M8-M9 supply | by sign-off at both levels | tile-6, top-9 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20% and top 1.02% by sign-off; both together VDD 1.19%, VSS 1.22% | tile-6, top-9, checks |
-| global-route overflow | none | tile 0, top 0 | tile-3, top-9 |
-| cells | about 415,000 placed | 407,241 placed, filler aside (16 x 23,886 in the tile, 25,065 in the band) | checks |
+| routing layers | tile M1-M5, top M1-M7, M8-M9 supply | by sign-off at both levels | tile-6, top-11 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20% and top 1.02% by sign-off; both together VDD 1.19%, VSS 1.22% | tile-6, top-11, checks |
+| global-route overflow | none | tile 0, top 0 | tile-3, top-10 |
+| cells | about 415,000 placed | 406,620 placed, filler aside (16 x 23,886 in the tile, 24,444 in the band) | checks |
 
 The figures marked "checks" come from the project's own scripts (`make checks`, run on the
 final netlists and the sign-off runs of both levels), which cover what `signoff` does not
@@ -68,8 +69,9 @@ testbench, coverage and mutants), the tile from synthesis through detailed place
 checks (unconstrained endpoints, constraints that match nothing, illegal placement,
 unconnected supplies, the floorplan and scan check and its self-test), and `signoff --early`
 on the placed tile and on the top's synthesized netlist, with tile views written from the
-placed tile. `.ci/run` calls it. A clean clone with an empty `HOME` passed it in 23 minutes
-(1,388 s), over the 20-minute aim, mostly in mutants.
+placed tile. `.ci/run` calls it. A clean clone with an empty `HOME` passed it in 20.4 minutes
+(1,222 s, beside two sign-off runs), at the 20-minute aim, mostly in the top's mutants. Giving
+that step 4 cores (`-j 4`) did not make it faster (1,413 s on the loaded machine).
 
     make -j 3 signoff
 
