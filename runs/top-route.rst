@@ -247,3 +247,26 @@ Hold is the thin side: +2.6 ps on an input port into the ingress registers, whos
 counts from the tree's mean arrival, and +8 to +15 ps on scan links into the delayed
 configuration group. The flow repairs hold to a 15 ps margin at global route, which the
 routed wires then eat into.
+
+Rebuild from a clean checkout (top-11)
+--------------------------------------
+
+``make -j 3 signoff`` ran in a fresh clone with an empty build folder and an empty ``HOME``,
+in three parts, because the clone was brought up to two fixes made while it ran; each part
+took up from the first stage whose inputs had changed content:
+
+- commit 55a5b06 (tree and trunk changes), 95 minutes: synthesis, the tile to its views, the
+  tile's sign-off run (SIGNOFF PASS), and the top to its GDS with the ECO of top-10. Stopped
+  as the top's sign-off run began.
+- commit 7c8bc51 (the buffer ECO), 24 minutes: the top's ECO, final stage and GDS again, and
+  the tile's sign-off run begun again. Stopped as the top's sign-off run began.
+- commit 5349d19 (the pending M6.W.3 row removed), 7,665 s (2 hours 8 minutes, make's own
+  figure): the tile's sign-off run (SIGNOFF PASS, 27 checks), the top's (SIGNOFF PASS, 30
+  checks, among them ``record``, which found the clean top's figures matching runs/signoff.csv),
+  and ``make checks``: 8 passed and flat timing failed, with the figures of own-checks.
+  During the top's sign-off run the clone was moved to commit 50e1dcb, which changed only
+  ``runs/signoff.csv`` (the figures of top-11) and the layout picture.
+
+About 4 hours 7 minutes in all, on a machine shared with the runs above and CI. The top's
+global route, detailed route and ECO database came out byte for byte as in the main build,
+and so did the tile's views. make signoff ends with exit status 1, since flat timing fails.

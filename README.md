@@ -77,8 +77,10 @@ that step 4 cores (`-j 4`) did not make it faster (1,413 s on the loaded machine
 
 rebuilds both levels from the committed files to their GDS and views, runs `signoff` whole
 on the tile and then the top, and the own checks (`make checks`), and logs each step and the
-wall time to `build/signoff-make.log`. Its record from a clean checkout is in runs/ (tile-6c
-and the top's run record).
+wall time to `build/signoff-make.log`. From a clean checkout it rebuilt both levels to the
+same layout as top-11 and passed sign-off at both levels, in three parts (95 minutes, 24
+minutes and 2 hours 8 minutes, the clone brought up to two fixes in between; runs/top-route).
+It ends with exit status 1 while the own flat-timing check fails.
 
 Other targets: `make tile-views` (the routed tile, its GDS, LEF, netlist, parasitics and a
 Liberty view for each corner), `make top-gds` (the routed top and its GDS), `make checks`,
