@@ -25,3 +25,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Outline at RTL freeze: 60% starting utilization gives a 72.900 um square tile
+[[goal]]
+figure = "die_area_um2"
+max = 5315

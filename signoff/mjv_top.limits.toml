@@ -76,3 +76,9 @@ max = 80
 [[goal]]
 figure = "bench_crossing_interval_cycles"
 max = 25
+
+# Outline at RTL freeze: the 4 x 4 array of tiles at 60% with channels of at most 12 um,
+# over the band, gives about 342 x 374 um
+[[goal]]
+figure = "die_area_um2"
+max = 128200
