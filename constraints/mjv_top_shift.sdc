@@ -15,6 +15,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Tile outputs in the tile's timing view
+# A Liberty arc holds one delay for early and late, and the view's clock-to-output arc is the
+# tile's latest path to the pin. Its early delay is taken at 0.84 instead of 0.95, which
+# covers the spread down to the earliest path that flat timing finds. Flat timing links the
+# tile's netlist, where this library cell does not exist.
+set tile_view [get_lib_cells -quiet */mjv_tile]
+if {[llength $tile_view]} {
+  set_timing_derate -early -cell_delay 0.84 $tile_view
+}
+
 # Shift enabled
 # scan_en high also holds every clock gate open.
 set_case_analysis 1 [get_ports scan_en]

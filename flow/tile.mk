@@ -145,10 +145,16 @@ TILE_VIEW_SOURCE := $(lastword $(TILE_STAGES))
 TILE_VIEW_GDS := 1
 TILE_VIEW_SDC := constraints/mjv_tile_func.sdc
 TILE_VIEW_CORNERS := slow typical fast
+# Slews at the tile's pins that the timing model's tables span (ps): data up to the top's
+# sign-off limit of 320, clock around the 35 to 46 ps that the top's tree delivers
+TILE_VIEW_DATA_SLEWS := 5 50 100 150 200 320
+TILE_VIEW_CLOCK_SLEWS := 10 40 80
+# Margin on every setup and hold arc of the model (ps)
+TILE_VIEW_MARGIN := 3
 TILE_LIBS_TYPICAL := $(call kit_libs,$(KIT_VTS),TT)
 TILE_KLAYOUT_TECH := $(KIT)/KLayout/asap7.lyt
 TILE_CELL_GDS := $(foreach vt,$(KIT_VTS),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-tile_views := TILE_VIEW_SOURCE TILE_VIEW_GDS TILE_VIEW_SDC TILE_VIEW_CORNERS TILE_LIBS_TYPICAL TILE_KLAYOUT_TECH \
+tile_views := TILE_VIEW_SOURCE TILE_VIEW_GDS TILE_VIEW_SDC TILE_VIEW_CORNERS TILE_VIEW_DATA_SLEWS TILE_VIEW_CLOCK_SLEWS TILE_VIEW_MARGIN TILE_LIBS_TYPICAL TILE_KLAYOUT_TECH \
   TILE_CELL_GDS KIT_TECH_LEF KIT_CELL_LEFS
 tile_key_7_views := $(call content_key,$(tile_key_$(TILE_VIEW_SOURCE)) $(call stage_env,$(tile_common) $(tile_views)),\
   $(tile_common_files) flow/tile/7_views.tcl flow/tile/stream_gds.py)
@@ -162,8 +168,12 @@ $(call tile_stamp,7_views): | $(call tile_stamp,$(TILE_VIEW_SOURCE))
 	for corner in $(TILE_VIEW_CORNERS); do \
 	  $(call stage_env,$(tile_common) $(tile_views)) SDC=$(TILE_VIEW_SDC) CORNERS=$$corner VIEWS=$(TILE_VIEWS) \
 	    WRITE_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
-	    openroad -no_init -no_splash -exit flow/tile/7_views.tcl 2>&1 | tee $(TILE)/logs/7_views_$$corner.log; \
+	    openroad -no_init -no_splash -exit flow/tile/7_views.tcl > $(TILE)/logs/7_views_$$corner.log 2>&1 & \
 	done; \
+	failed=0; for corner in $(TILE_VIEW_CORNERS); do wait -n || failed=1; done; \
+	for corner in $(TILE_VIEW_CORNERS); do grep -v '^\[WARNING STA-1212\]' $(TILE)/logs/7_views_$$corner.log; done; \
+	test $$failed = 0 || exit 1; \
+	for corner in $(TILE_VIEW_CORNERS); do test -f $(TILE_VIEWS)/$(TILE_TOP)_$$corner.lib || exit 1; done; \
 	if [ $(TILE_VIEW_GDS) = 1 ]; then \
 	  klayout -b -zz -rd def_file=$(TILE)/$(TILE_VIEW_SOURCE).def -rd lef_files='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' \
 	    -rd cell_gds='$(TILE_CELL_GDS)' -rd tech_file=$(TILE_KLAYOUT_TECH) -rd top=$(TILE_TOP) \
