@@ -17,13 +17,28 @@ ci-top-early:
 	$(MAKE) --no-print-directory top-early TILE_VIEW_SOURCE=4_4_detail_place TILE_VIEW_GDS=0
 
 # Every step runs, and the summary counts them
+# The top's function checks, mostly its mutants, run beside the other steps, which follow one
+# another since the top's early run reads the placed tile's views. Each step's output is kept
+# in its own log and shown when the step ends.
+CI_BESIDE := ci-top-function
+CI_IN_TURN := $(filter-out $(CI_BESIDE),$(CI_STEPS))
+
 ci:
-	mkdir -p $(CI_OUT)
-	passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step: PASS"; \
-	  else failed=$$((failed + 1)); echo "== $$step: FAIL"; fi; \
+	mkdir -p $(CI_OUT)/logs
+	run_step() { \
+	  if $(MAKE) --no-print-directory $$1 > $(CI_OUT)/logs/$$1.log 2>&1; then echo PASS > $(CI_OUT)/logs/$$1.verdict; \
+	  else echo FAIL > $(CI_OUT)/logs/$$1.verdict; fi; \
+	}; \
+	rm -f $(CI_OUT)/logs/*.verdict; \
+	for step in $(CI_BESIDE); do run_step $$step & done; \
+	for step in $(CI_IN_TURN); do \
+	  run_step $$step; echo "== $$step"; cat $(CI_OUT)/logs/$$step.log; echo "== $$step: $$(cat $(CI_OUT)/logs/$$step.verdict)"; \
 	done; \
+	wait; \
+	for step in $(CI_BESIDE); do \
+	  echo "== $$step"; cat $(CI_OUT)/logs/$$step.log; echo "== $$step: $$(cat $(CI_OUT)/logs/$$step.verdict 2>/dev/null || echo FAIL)"; \
+	done; \
+	passed=$$(cat $(CI_OUT)/logs/*.verdict | grep -c PASS || true); \
+	failed=$$(( $(words $(CI_STEPS)) - passed )); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
