@@ -17,12 +17,13 @@ set_timing_derate -late 1.05
 
 # Tile outputs in the tile's timing view
 # A Liberty arc holds one delay for early and late, and the view's clock-to-output arc is the
-# tile's latest path to the pin. Its early delay is taken at 0.84 instead of 0.95, which
-# covers the spread down to the earliest path that flat timing finds. Flat timing links the
+# tile's latest path to the pin. Its early delay is taken at 0.88 instead of 0.95: the
+# earliest path to any tile output is at least 0.926 of the latest at every corner and clock
+# slew (scan_out[0] at the slow corner), and 0.95 x 0.926 = 0.88. Flat timing links the
 # tile's netlist, where this library cell does not exist.
 set tile_view [get_lib_cells -quiet */mjv_tile]
 if {[llength $tile_view]} {
-  set_timing_derate -early -cell_delay 0.84 $tile_view
+  set_timing_derate -early -cell_delay 0.88 $tile_view
 }
 
 # Shift enabled
@@ -30,7 +31,11 @@ if {[llength $tile_view]} {
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A session that writes the top's timing model sets timing_model and leaves the drivers out,
+# because the model would hold their delay in every arc.
+if {![info exists ::timing_model] || !$::timing_model} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Chains

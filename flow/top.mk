@@ -105,9 +105,10 @@ top_recipe_droute = export $(call top_env,$(filter-out $(top_common),$(top_vars_
 top_recipe_eco = export $(call top_env,$(filter-out $(top_common),$(top_vars_eco))); $(call top_stage,eco.tcl,eco) && $(call top_stage,eco_apply.tcl,eco_apply)
 top_recipe_final = export $(call top_env,$(filter-out $(top_common),$(top_vars_final))); $(call top_stage,final.tcl,final)
 # GDS: the DEF's wiring over the kit's cells and the tile's own GDS
+# The reader takes a relative LEF path from the DEF's folder, so the tile's views go by absolute path.
 top_recipe_gds = klayout -b -zz -rd def_file=$(TOP_BUILD)/final.def \
-  -rd lef_files='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TILE_VIEWS)/mjv_tile.lef' \
-  -rd cell_gds='$(TILE_CELL_GDS) $(TILE_VIEWS)/mjv_tile.gds' -rd tech_file=$(TILE_KLAYOUT_TECH) -rd top=mjv_top \
+  -rd lef_files='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(abspath $(TILE_VIEWS))/mjv_tile.lef' \
+  -rd cell_gds='$(TILE_CELL_GDS) $(abspath $(TILE_VIEWS))/mjv_tile.gds' -rd tech_file=$(TILE_KLAYOUT_TECH) -rd top=mjv_top \
   -rd out_file=$(TOP_BUILD)/final.gds -r flow/tile/stream_gds.py > $(TOP_BUILD)/logs/stream.log 2>&1 \
   || { tail $(TOP_BUILD)/logs/stream.log; exit 1; }; tail -n 1 $(TOP_BUILD)/logs/stream.log
 

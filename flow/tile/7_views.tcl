@@ -18,6 +18,16 @@ set ::clock_tree_built $routed
 set ::timing_model 1
 read_constraints
 
+# write_timing_model adds the load on its table's axis to an arrival that already holds the
+# SDC's output load, so the outputs carry none here. A load set after the parasitics takes
+# effect only once they are read or estimated again.
+set_load 0 [all_outputs]
+if {$routed} {
+  read_spef $::env(BUILD)/$::env(VIEW_SOURCE).spef
+} else {
+  estimate_parasitics -placement
+}
+
 set corner $::env(CORNERS)
 set view $::env(VIEWS)/$::env(TOP)_$corner.lib
 set data_slews $::env(VIEW_DATA_SLEWS)

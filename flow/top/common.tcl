@@ -37,7 +37,7 @@ proc read_corner_libraries {corner} {
   }
 }
 
-# The tile's timing view of one corner, written by views.tcl
+# The tile's timing view of one corner, written by the tile flow's views stage
 proc read_tile_library {corner} {
   read_liberty $::env(TOP_VIEWS)/mjv_tile_$corner.lib
 }
