@@ -10,6 +10,7 @@ include flow/stamps.mk
 include flow/synth.mk
 include flow/tile.mk
 include flow/top.mk
+include flow/views.mk
 include flow/ci.mk
 
 .PHONY: clean-tile
