@@ -325,34 +325,51 @@ all tiles asleep.
 Floorplan
 ---------
 
-The sizes below are estimates. They are replaced after the first synthesis.
-
 The tiles form a 4 x 4 array above the band, each placed R0, with tile s at column s mod 4 and
-row s div 4 counted from the south. A tile holds about 25,000 cells at about 0.12 um2 each, and
-its about 2,800 flops grow by 0.073 um2 each when they are replaced with scan flops. The
-utilization of 60% counts the cells after that replacement.
+row s div 4 counted from the south. The plan started from estimates of about 25,000 cells a tile
+at about 0.12 um2 each, about 2,800 flops a tile and 15,000 cells in the band, which gave a tile
+about 73 um square and a die of about 342 x 372 um. Synthesis at ``CLUSTERS = 6`` came in under
+those estimates (run record "Sizing from the first synthesis"), so the sizes below are derived
+from the measured netlists, as the floorplan scripts of both levels derive them. A tile's 20,662
+cells take 2,751 um2 after synthesis, about 0.133 um2 a cell, and its 3,421 flops grow by 0.073
+um2 each when they are replaced with scan flops. The utilization of 60% counts the cells after
+that replacement. The tile's core is rounded up to whole sites and an even number of rows, and
+the top's lengths to whole rows (0.27 um) in y and to eight sites (0.432 um) in x. The figures
+are those of tile-6 and top-11.
 
-==================================  =============================================  ===============
-size                                derivation                                     result
-==================================  =============================================  ===============
-tile cell area                      25,000 x 0.12 um2                              3,000 um2
-scan replacement                    2,800 x 0.073 um2                              204 um2
-tile core at 60%                    3,204 um2 / 0.60                               5,340 um2
-tile side                           square root, 270 rows of 0.27 um               about 73 um
-channels between tiles              limit 12 um                                    10 um
-west, east and north margins                                                       10 um
-band                                full width                                     about 30 um
-die width                           10 + 4 x 73 + 3 x 10 + 10                      342 um
-die height                          30 + 10 + 4 x 73 + 3 x 10 + 10                 372 um
-tile clock-pin rows                 30 + 10, then every 73 + 10                    40, 123, 206
-                                                                                   and 289 um
-==================================  =============================================  ===============
+==================================  ==============================================  ==================
+size                                derivation                                      result
+==================================  ==============================================  ==================
+tile cell area                      20,662 cells after synthesis                    2,751 um2
+scan replacement                    3,421 flops x 0.073 um2                         249 um2
+tile core at 60%                    3,000 um2 / 0.60, square, 262 rows of 0.27 um   70.74 um
+tile side                           core and a margin of 1.08 um on each side       72.90 um
+channels between tiles              10 um (limit 12), rounded up                    10.044 um between
+                                                                                    columns, 10.26 um
+                                                                                    between rows
+west, east and north margins        10 um, rounded up                               10.368, 10.044
+                                                                                    and 10.26 um
+band                                1,551 um2 of synthesized band cells / (0.15 x   30.51 um
+                                    339.98 um of core width)
+die width                           10.368 + 4 x 72.90 + 3 x 10.044 + 10.044        342.144 um
+die height                          1.08 (four rows to the core) + 30.51 + 10.26    374.49 um
+                                    + 4 x 72.90 + 3 x 10.26 + 10.26
+tile clock-pin rows                 1.08 + 30.51 + 10.26, then every 72.90 +        41.85, 125.01,
+                                    10.26                                           208.17 and
+                                                                                    291.33 um
+==================================  ==============================================  ==================
 
-The band's 342 x 30 um holds the top's own 15,000 cells (about 1,800 um2) at a low density, so
-its height is set by the wiring that fans the lanes out to the four columns and brings the claims
-and words back. About 2,250 nets cross the band's north edge, about 370 shared by all tiles and
-about 117 for each tile, against about 5,000 M7 tracks over the array. If the top's global route
-overflows there, the fallback is a registered chain of candidate words up each column.
+Scan replacement, the clock trees, timing repair and hold buffers add to both levels after the
+floorplan. A tile holds 23,886 placed cells with 3,359 um2, 67.6% of its core with the taps
+(tile-6), and the band 24,444 placed cells with 3,006 um2, which would fill 29% of the band's
+rows (top-11). With sixteen tiles the block holds 406,620 placed cells, filler aside, against the
+plan's 415,000.
+
+The band's 342 x 30.5 um holds the top's own logic at a low density, so its height is set by
+the wiring that fans the lanes out to the four columns and brings the claims and words back.
+About 2,250 nets cross the band's north edge, about 370 shared by all tiles and about 117 for
+each tile, against about 5,000 M7 tracks over the array. If the top's global route overflows
+there, the fallback is a registered chain of candidate words up each column.
 
 The band follows the data from west to east. The APB registers, the configuration and the
 crossings sit at the west end under the APB pins, the ingress and broadcast in the middle over the

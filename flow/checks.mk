@@ -201,12 +201,18 @@ CHECK_POWER_TIMEOUT := 3600
 CHECK_POWER_TILE_SPEF ?= $(CHECK_TILE_NETLIST:.v=.spef)
 CHECK_POWER_TOP_NETLIST ?= $(or $(wildcard $(TOP_BUILD)/final.v),$(TOP_SYNTH)/1_synth.v)
 CHECK_POWER_TOP_SPEF ?= $(if $(filter $(TOP_BUILD)/final.v,$(CHECK_POWER_TOP_NETLIST)),$(TOP_BUILD)/final.spef)
+
+# Full load is also reported at the slow and fast corners, for sizing the chip's grid. These
+# figures are not judged.
+POWER_CORNER_LIBS = $(foreach corner,SS FF,$(addprefix $(corner)=,$(call kit_libs,$(KIT_VTS),$(corner))))
+POWER_CORNER_TILE_LIBS = SS=$(TOP_VIEWS)/mjv_tile_slow.lib FF=$(TOP_VIEWS)/mjv_tile_fast.lib
+
 POWER = python3 -B scripts/check_power.py --tile-spef $(CHECK_POWER_TILE_SPEF) --top-netlist $(CHECK_POWER_TOP_NETLIST) \
   $(if $(CHECK_POWER_TOP_SPEF),--top-spef $(CHECK_POWER_TOP_SPEF)) --libs $(call kit_libs,$(KIT_VTS),TT) \
   --tile-lib $(TOP_VIEWS)/mjv_tile_typical.lib --tech-lef $(KIT_TECH_LEF) --lefs $(KIT_CELL_LEFS) \
   --tile-lef $(TOP_VIEWS)/mjv_tile.lef --cycles $(CHECK_POWER_CYCLES) --idle-limit $(CHECK_POWER_IDLE_MAX) \
   --partial-limit $(CHECK_POWER_PARTIAL_MAX) --threads $(CHECK_THREADS) --timeout $(CHECK_POWER_TIMEOUT) \
-  --bench-dir $(CHECKS)/power/bench
+  --bench-dir $(CHECKS)/power/bench --corner-libs $(POWER_CORNER_LIBS) --corner-tile-libs $(POWER_CORNER_TILE_LIBS)
 
 check-power:
 	$(POWER) --tile-netlist $(CHECK_TILE_NETLIST) --work $(CHECKS)/power/work --report $(CHECKS)/power/report.txt

@@ -368,7 +368,8 @@ def coverage(figure):
     return counts.get("saif", 0) / total if total else 0.0
 
 
-def write_report(path, args, totals, ratios, figures, windows, bench_runs, cells, simulations, seconds, rebuilt):
+def write_report(path, args, totals, ratios, figures, windows, bench_runs, cells, simulations, seconds, rebuilt,
+                 corner_totals):
     full = sum(totals["workload"])
     lines = [
         "Standard-cell power of mjv_top at the typical corner",
@@ -401,6 +402,17 @@ def write_report(path, args, totals, ratios, figures, windows, bench_runs, cells
         parts = [sum(figures[name][part] for name in figures if name.startswith(load + "/")) * 1000.0
                  for part in ("internal", "switching", "leakage")]
         lines.append(f"{load:22s} {parts[0]:13.2f} {parts[1]:15.2f} {parts[2]:13.3f}")
+    if corner_totals:
+        lines += [
+            "",
+            "Full load at other corners, from the workload's activity and the same parasitics",
+            "",
+            "corner  Liberty                       16 tiles (mW)  band (mW)  total (mW)  of TT",
+        ]
+        for corner, (tile_sum, band_power, kit_files, tile_lib) in corner_totals.items():
+            lines.append(f"{corner:7s} {kit_files:2d} kit files, "
+                         f"{os.path.basename(tile_lib):14s} {tile_sum:13.2f} {band_power:10.2f} "
+                         f"{tile_sum + band_power:11.2f} {100.0 * (tile_sum + band_power) / full:6.1f}%")
     lowest = min(100.0 * coverage(figure) for figure in figures.values())
     simulated = min(figure["simulated"] for figure in figures.values())
     lines += [
@@ -440,6 +452,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--bench-run", action="append", default=[], metavar="LOAD=RUN",
                         help="take a load's activity from another run of the bench")
+    parser.add_argument("--corner-libs", nargs="+", default=[], metavar="CORNER=LIB",
+                        help="the kit's Liberty of another corner, for the full load there")
+    parser.add_argument("--corner-tile-libs", nargs="+", default=[], metavar="CORNER=LIB",
+                        help="the tile's timing model of each corner in --corner-libs")
     args = parser.parse_args()
 
     started = time.time()
@@ -456,6 +472,26 @@ def main():
         if load not in RUNS or not run:
             give_up(f"--bench-run {item} is not LOAD=RUN with a load of {', '.join(RUNS)}")
         bench_runs[load] = run
+
+    # Other corners, by name
+    corner_libs = {}
+    for item in args.corner_libs:
+        corner, _, path = item.partition("=")
+        if not corner or not path:
+            give_up(f"--corner-libs {item} is not CORNER=LIB")
+        corner_libs.setdefault(corner, []).append(path)
+    corner_tile_libs = {}
+    for item in args.corner_tile_libs:
+        corner, _, path = item.partition("=")
+        if not corner or not path or corner in corner_tile_libs:
+            give_up(f"--corner-tile-libs {item} is not CORNER=LIB, once for each corner")
+        corner_tile_libs[corner] = path
+    if set(corner_libs) != set(corner_tile_libs):
+        give_up(f"corners with kit Liberty ({' '.join(sorted(corner_libs)) or 'none'}) and with a tile model "
+                f"({' '.join(sorted(corner_tile_libs)) or 'none'}) differ")
+    for path in [path for paths in corner_libs.values() for path in paths] + list(corner_tile_libs.values()):
+        if not os.path.isfile(path):
+            give_up(f"{path} is missing")
 
     work = os.path.abspath(args.work)
     if os.path.isdir(work):
@@ -561,7 +597,24 @@ def main():
     figures = {**tiles, **band}
     for name, (found, missing) in pins.items():
         figures[name]["simulated"] = 100.0 * found / (found + missing)
-    poor = sorted(name for name, figure in figures.items()
+
+    # Full load at other corners
+    # Only the Liberty changes. The activity is the workload's from the simulation at TT, and
+    # the extraction is the same one, since the flow extracts a single set of parasitics.
+    corner_figures = {}
+    for corner, libs in corner_libs.items():
+        tile_load = [activity for activity in tile_activities if activity[0].startswith("workload/")]
+        band_load = [activity for activity in band_activities if activity[0].startswith("workload/")]
+        corner_tiles = power_session(f"tiles.{corner}", netlists[0], "mjv_tile", args.tile_spef, libs, lefs, [],
+                                     tile_load, work, args.threads, args.timeout)
+        corner_band = power_session(f"band.{corner}", netlists[1], "mjv_top", args.top_spef,
+                                    [*libs, corner_tile_libs[corner]], [*lefs, args.tile_lef], ["mjv_tile"],
+                                    band_load, work, args.threads, args.timeout)
+        for name, figure in {**corner_tiles, **corner_band}.items():
+            figure["simulated"] = figures[name]["simulated"]
+            corner_figures[f"{corner} {name}"] = figure
+
+    poor = sorted(name for name, figure in {**figures, **corner_figures}.items()
                   if min(100.0 * coverage(figure), figure["simulated"]) < args.min_annotated)
     if poor:
         give_up(f"under {args.min_annotated:g}% of the pins have simulated activity in {', '.join(poor)}")
@@ -575,6 +628,11 @@ def main():
     if full <= 0.0:
         give_up("the full load gives no power")
     ratios = {load: 100.0 * sum(totals[load]) / full for load in ("idle", "partial")}
+    corner_totals = {}
+    for corner in corner_libs:
+        tile_sum = sum(milliwatts(corner_figures[f"{corner} workload/tile{tile}"]) for tile in range(TILES))
+        corner_totals[corner] = (tile_sum, milliwatts(corner_figures[f"{corner} workload/band"]),
+                                 len(corner_libs[corner]), corner_tile_libs[corner])
     failed = []
     if ratios["idle"] > args.idle_limit:
         failed.append(f"idle over {args.idle_limit:g}%")
@@ -582,10 +640,13 @@ def main():
         failed.append(f"partial load over {args.partial_limit:g}%")
 
     write_report(args.report, args, totals, ratios, figures, windows, bench_runs, cells, simulations,
-                 {"build": built - started, "simulation": simulated - built, "total": time.time() - started}, rebuilt)
+                 {"build": built - started, "simulation": simulated - built, "total": time.time() - started}, rebuilt,
+                 corner_totals)
     for load in RUNS:
         tile_sum, band_power = totals[load]
         print(f"  {load:9s} {tile_sum + band_power:8.2f} mW (16 tiles {tile_sum:.2f}, band {band_power:.2f})")
+    for corner, (tile_sum, band_power, _, _) in corner_totals.items():
+        print(f"  workload {corner} {tile_sum + band_power:8.2f} mW (16 tiles {tile_sum:.2f}, band {band_power:.2f})")
     band_note = "" if args.top_spef else ", band without wires"
     figures_text = (f"idle {sum(totals['idle']):.2f} mW = {ratios['idle']:.1f}%, "
                     f"partial {sum(totals['partial']):.2f} mW = {ratios['partial']:.1f}% "

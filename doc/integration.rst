@@ -1,0 +1,268 @@
+Integration of mjv_top
+======================
+
+``mjv_top`` is the jet-veto matcher as one hard macro on ASAP7. It computes on ``clk`` at 1.0 GHz,
+is set up over APB on ``pclk`` at 100 MHz, and has no other clock. Sixteen copies of the hardened
+tile ``mjv_tile`` stand in a 4 x 4 array above a band of top-level logic along the south edge, and
+every pin except ``clk`` lies beside that band. What the ports carry, cycle by cycle, is given in
+"Interface of the jet-veto matcher". Each figure below names the run that gave it, as listed in
+"Runs". Run top-11 is the top's signed-off layout, and tile-6 the tile's.
+
+Outline and views
+-----------------
+
+The die is 342.144 x 374.490 um (128,130 um2) with its origin at the southwest corner, and the
+positions on this page are for the macro placed R0 (top-11). The band fills the rows from y =
+1.08 to 31.59 um, and the tiles, each 72.90 um square, start at y = 41.85 um. Signals are routed
+on M2 to M7 and the supply mesh covers the whole die on M8 and M9, so no layer is left for chip
+wiring across the macro.
+
+The flow hands over the routed GDS, DEF, netlist and parasitics of the top (``make top-gds``), the
+tile's GDS, LEF, netlist, parasitics and a Liberty view for each corner (``make tile-views``), and
+the constraints of both modes in ``constraints/``. It writes no abstract LEF or Liberty view of
+``mjv_top`` itself (see Open items).
+
+Pins
+----
+
+Every signal pin is 0.024 um wide and 0.192 um deep at the die edge. Positions are pin centres
+along the edge, from the DEF of top-11.
+
+======  ============================================================  =====  ====================  ==========
+edge    pins, in order along the edge                                 layer  position (um)         pitch (um)
+======  ============================================================  =====  ====================  ==========
+south   ``cl_bx``, then for each cluster lane i ``cl_valid[i]`` and   M5     x = 117.708 to        0.384
+        ``cl_data[48i]`` to ``cl_data[48i+47]``                              192.972
+south   for each object lane i ``ob_valid[i]`` and ``ob_data[40i]``   M5     x = 193.356 to        0.384
+        to ``ob_data[40i+39]``                                               224.460
+east    ``res_bx``, ``res_valid``, ``res_data[0]`` to                 M4     y = 3.324 to 28.284   0.384
+        ``res_data[63]``
+west    ``scan_in[0]`` to ``[16]``, ``scan_out[0]`` to ``[16]``,      M4     y = 1.644 to 10.284   0.24
+        ``scan_en``, ``rst_n``, ``presetn``
+west    ``apb_addr``, ``apb_sel``, ``apb_enable``, ``apb_write``,     M4     y = 10.524 to         0.24
+        ``apb_wdata``, ``pclk`` (y = 21.804), ``apb_rdata``,                 29.964
+        ``apb_ready``, ``apb_slverr``
+north   ``clk``                                                       M5     x = 5.004             --
+======  ============================================================  =====  ====================  ==========
+
+Buses run from bit 0 upward, west to east on the south edge and south to north on the east and
+west edges. The supply pins are described under Supply.
+
+Clocks
+------
+
+``clk`` enters at the northwest corner. A trunk of buffers runs from the pin along the north margin
+and down the centre channel to the root, from where an H-tree of equal branches reaches the
+sixteen tile clock pins and one branch feeds the band. ``pclk`` enters on the west edge among the
+APB pins and clocks only the west end of the band. The two clocks are asynchronous, and every
+path between them is a synchronizer or a held handshake.
+
+Insertion delay is the arrival of the rising edge at a flop's clock pin, counted from the macro's
+clock pin. The figures marked flat are timed through both levels, with each tile's own netlist
+and parasitics, and without derates.
+
+======================================  ==================  ==================  ==============
+figure                                  SS                  FF                  run
+======================================  ==================  ==================  ==============
+``clk``, every flop (flat)              485.0 to 557.1 ps   293.5 to 367.7 ps   top-11, tile-6
+``clk`` skew over every flop (flat)     72.1 ps             74.3 ps             top-11, tile-6
+``clk``, mean at the port registers     503.8 ps            308.7 ps            top-11
+``pclk``, every flop (flat)             171.0 to 194.0 ps   98.5 to 110.4 ps    top-11
+``pclk``, mean at the port registers    180.9 ps            103.3 ps            top-11
+======================================  ==================  ==================  ==============
+
+At the typical corner the means at the port registers are 379.1 ps (``clk``) and 131.0 ps
+(``pclk``). The port registers of ``clk`` lie within 25.0 ps of their mean at the slow corner
+(limit 50 ps). The specification caps insertion at 600 ps and skew at 100 ps so that the
+neighbours' trees can match the macro's. The port budgets below count from the mean at the port
+registers, so a neighbour's interface registers must see the same edge as those. That is the
+edge at the macro's ``clk`` pin, delayed by 503.8 ps at the slow corner and by 308.7 ps at the
+fast (top-11).
+
+Port budgets
+------------
+
+A budget is the share of the cycle outside the macro, given as an input or output delay from the
+mean clock arrival at the port registers. The maximum bounds setup. The minimum is 0 for every
+port and bounds hold, so new data may reach an input pin at the reference edge and no earlier.
+Sign-off drives every input with a ``BUFx4_ASAP7_75t_R`` and loads every output with 10 fF.
+
+=============  ===========================================  =========================  ==================
+interface      ports                                        clock                      outside, maximum
+=============  ===========================================  =========================  ==================
+cluster lanes  ``cl_bx``, ``cl_valid``, ``cl_data``         ``clk``                    400 ps in
+object lanes   ``ob_valid``, ``ob_data``                    ``clk``                    500 ps in
+result lane    ``res_bx``, ``res_valid``, ``res_data``      ``clk``                    450 ps out
+APB            ``apb_*``                                    ``pclk``                   4 ns in, 4 ns out
+scan, shift    ``scan_in``, ``scan_out``                    ``clk`` (chains 0 to 15)   4 ns in, 4 ns out
+mode only                                                   and ``pclk`` (16), 10 ns
+resets         ``rst_n``, ``presetn``                       asynchronous               1.0 ns to the
+                                                                                       first synchronizer
+                                                                                       stage, no hold
+=============  ===========================================  =========================  ==================
+
+The macro's own share is the rest of the cycle, for example 600 ps from the cluster pins to the
+ingress registers, and it also covers the 30 ps setup uncertainty and the derates. In top-11 the
+thinnest port slack is hold on the cluster lanes, +2.6 ps at the fast corner (``cl_data[33]``).
+The result lane has +285.6 ps of setup at the slow corner and +57.1 ps of hold at the fast, and
+the scan outputs +5,479 ps and +65.9 ps in shift mode. Sign-off holds ``scan_en`` constant in each mode, so its change is not
+timed there. The layout flow gave it the whole ``clk`` cycle from the reference edge.
+
+Supply
+------
+
+``VDD`` and ``VSS`` each have 16 pin shapes on M9, vertical straps 1.6 um wide on a 21.6 um pitch
+running from y = 1.071 to 373.419 um. The ``VDD`` straps are centred at x = 5.68 + 21.6k um and the
+``VSS`` straps at x = 3.08 + 21.6k um, for k = 0 to 15 (top-11). Horizontal M8 straps of the same
+width and pitch lie under them, and M7, M6 and M5 straps carry the mesh down to the band's rails
+and to each tile's M5 supply straps. The chip connects its grid to the M9 straps.
+
+The static drop limit of 3% per rail is shared between the levels, because their drops add.
+Sign-off computes each level with ideal supplies at its own pins, at 0.7 V.
+
+==========================  =====  ==========================  ==========================  ==============
+level                       limit  VDD                         VSS                         run
+==========================  =====  ==========================  ==========================  ==============
+top, down to the tile pins  2%     0.999% (6.99 mV), tile 5    1.018% (7.12 mV), tile 5    top-11
+tile, inside                1%     0.193% (1.35 mV)            0.204% (1.43 mV)            tile-6
+both together               3%     1.19%                       1.22%                       top-11, tile-6
+==========================  =====  ==========================  ==========================  ==============
+
+The drop of the chip's own grid down to the M9 straps comes on top of these figures.
+
+Power
+-----
+
+Standard-cell power is measured on the final netlists of top-11 and tile-6 with their extracted
+parasitics. The testbench runs each load on the netlists, and its activity is averaged over 1,000
+cycles of ``clk``, from 325 to 1,325 ns of each run. The window starts at the first falling edge
+after cycle 324, where the testbench's loaded windows begin. The simulation has no delays, so
+glitches are not counted. The slow and fast figures take the full load's activity from that
+simulation with the kit's libraries of the corner and the same parasitics, since the flow
+extracts one set for every corner.
+
+===========================  =======  ==============  ==========  ===========  ============  ===========
+load (bench run)             corner   16 tiles (mW)   band (mW)   total (mW)   current (mA)  of full load
+===========================  =======  ==============  ==========  ===========  ============  ===========
+idle (``idle``)              TT       6.75            1.49        8.24         11.8          4.5%
+partial load (``partial``)   TT       35.00           6.99        41.99        60.0          22.9%
+full load (``workload``)     TT       167.21          16.07       183.28       261.8         100%
+full load (``workload``)     SS       135.91          13.24       149.15       236.7         --
+full load (``workload``)     FF       221.14          20.37       241.50       313.6         --
+===========================  =======  ==============  ==========  ===========  ============  ===========
+
+All figures are from top-11 and tile-6. Currents are at the corner's supply: 0.70 V at TT, 0.63 V
+at SS (100 C) and 0.77 V at FF (0 C). Sign-off's own power figure of 110.6 mW at TT (top-11) is
+lower because it averages over the whole workload run of 2,091 ns, start-up included.
+
+Resets
+------
+
+``rst_n`` resets the compute side and ``presetn`` the APB side. Each is asynchronous at its pin and
+reaches only its own two-flop synchronizer. Both clocks must run while a reset is held.
+
+=============  ================================  ============================================
+reset          minimum length                    first access after it rises
+=============  ================================  ============================================
+``rst_n``      16 ``clk`` and 4 ``pclk`` cycles  markers and clusters from ``clk`` cycle 4
+``presetn``    16 ``clk`` and 4 ``pclk`` cycles  an APB transfer with its setup cycle in
+                                                 ``pclk`` cycle 4 or later
+=============  ================================  ============================================
+
+Cycle 0 is the first rising edge of the clock after the reset rises. At the nominal clocks the
+``pclk`` count is the longer one, 40 ns. What each reset clears alone and together is given in
+"Interface of the jet-veto matcher", section Resets.
+
+Configuration over APB
+----------------------
+
+The registers are written into an image on the APB side and take effect only when the image is
+committed. The full rules, with every error case, are in "Interface of the jet-veto matcher",
+sections APB, Registers and Configuration transfer. A normal set-up runs as follows:
+
+1. After both resets, read ``STATUS`` (0x004) until ``CLK_RESET`` and ``BUSY`` are both clear.
+   When the compute side leaves reset the APB side sends its image once by itself, with ``BUSY``
+   set until it is taken.
+2. Write the configuration registers (0x010 to 0x028, and ``DEAD_MASK`` at 0x040 + 4s). A write
+   while ``BUSY`` is set completes with ``apb_slverr`` and changes nothing.
+3. Write ``CTRL`` (0x000) with ``COMMIT`` (0x1), or with ``COMMIT`` and ``REALIGN`` (0x3) to make
+   the crossing timer wait for a realigning marker.
+4. Read ``STATUS`` until ``BUSY`` clears. The compute side takes the image at the end of a
+   window's cycle 24, or at once while no window runs, so a change never applies to part of a
+   crossing.
+5. Where the exact crossing matters, read ``COMMIT_WINDOW`` (0x090), the number of the first
+   window that uses the new image.
+
+For example, narrowing the veto cone during traffic takes a write of ``R2_VETO`` (0x018), a write
+of 0x1 to ``CTRL``, and reads of ``STATUS`` until it returns 0. Counter reads take two to ten
+``pclk`` cycles to complete.
+
+Scan
+----
+
+The macro has 17 scan chains. ``scan_en`` high selects every flop's scan input and opens every
+clock gate, so all chains shift with the tiles asleep. The kit's scan flop has only an inverting
+output, so each chain inverts once a flop, and a chain of odd length returns its input inverted.
+
+=======  ===========================  ===========  ===============  =========================================
+chain    ports                        shift clock  flops (top-11)   content
+=======  ===========================  ===========  ===============  =========================================
+0 to 15  ``scan_in[c]``,              ``clk``      3,568 (c mod 4   chain c mod 4 of the four tiles in
+         ``scan_out[c]``                           = 0), 3,569      column c div 4 (855 or 856 flops each,
+                                                   (1, 2), 3,573    tile-6), then 148 or 149 band flops
+                                                   (3)
+16       ``scan_in[16]``,             ``pclk``     349              every ``pclk`` flop of the band
+         ``scan_out[16]``
+=======  ===========================  ===========  ===============  =========================================
+
+Both clocks shift at 10 ns. The project's scan shift check simulated every chain of the top-11
+netlist with ``rst_n`` and ``presetn`` held high, and every bit came out after exactly its chain's
+length.
+
+Sign-off conditions
+-------------------
+
+Both levels were signed off (top-11, tile-6) in a functional mode and a scan shift mode, with setup
+and hold timed at all three corners and one set of extracted parasitics for all of them.
+
+======  =======  ===========
+corner  supply   temperature
+======  =======  ===========
+SS      0.63 V   100 C
+TT      0.70 V   25 C
+FF      0.77 V   0 C
+======  =======  ===========
+
+=======================================  ==================================================
+setting                                  value
+=======================================  ==================================================
+``clk`` period                           1.0 ns functional, 10 ns in shift
+``pclk`` period                          10 ns in both modes
+clock uncertainty                        30 ps setup, 10 ps hold, both clocks
+on-chip variation                        cells and wires derated by 0.95 early and 1.05 late
+crossings between the clocks             1.0 ns maximum delay, without clock latency and
+                                         without hold
+slew and capacitance                     the libraries' limits (320 ps slew), and at most
+                                         60 ps of slew on the clock tree at TT
+=======================================  ==================================================
+
+In top-11 the worst setup slack was +6.7 ps (functional, SS), the worst hold slack +2.6 ps
+(functional, FF) and the worst clock slew 41.3 ps. The top times the tiles through the tile's
+Liberty views of tile-6.
+
+Open items
+----------
+
+- Flat timing through both levels misses setup by 34.9 ps at the slow corner on one path, from the
+  band's register ``u_band.u_timer.r2_track[14]`` into tile 15's configuration register (top-11,
+  tile-6). The top's sign-off, which reads the tile's Liberty view, passes the same path. Until
+  this is closed the macro is not signed off, although sign-off passes at both levels.
+- The flow writes no abstract LEF or Liberty view of ``mjv_top``. A chip flow has to read the
+  top's DEF, netlist and parasitics until it does.
+- DRC ran on 266 of the top's 1,330 windows (top-11) and on 36 of the tile's 64 (tile-6). The kit
+  has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins without extracting
+  devices, and it has no antenna rules.
+- No SDC limits the slew on clock paths, so the clock-path slew check does not apply. The largest
+  clock slew timed flat was 78.9 ps at the slow corner (top-11).
+- The slow and fast power figures rest on the typical corner's simulated activity and on one set
+  of parasitics.
