@@ -436,6 +436,34 @@ At the top's ports the lane inputs leave 600 ps (clusters) and 500 ps (objects) 
 registers, which sit under the lane pins. The result lane leaves 550 ps from the output register,
 beside the result pins. APB has 4 ns of each 10 ns cycle on either side.
 
+Timing model of the tile
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top times each tile through the tile's Liberty view at each corner, and the same view goes to
+the top's sign-off. The view must agree with flat timing at every tile pin, so it is written in
+three steps from the tile's routed database and its functional SDC.
+
+``write_timing_model`` gives the clock-to-output arcs as tables over the output load, with the
+port loads of the SDC taken off first, because the tool adds its own load to an arrival that
+already holds the SDC's 10 fF. It is run at clock slews of 10, 40 and 80 ps, and the output arcs
+become tables over clock slew and load. The top's tree delivers 35 to 46 ps at the tile's clock
+pin.
+
+The tool's setup and hold arcs take one slew at every input and leave out the OCV derates. On a
+configuration input that the top drives at 168 ps, that made the view 69 ps optimistic against
+flat timing, 53 ps from the slew, 26 ps from the derates on the tile's 251 ps of data and 254 ps
+of clock, and 11 ps back from the clock pin's slew. Every input's setup and hold arc is
+therefore measured again, from its worst slack in the tile's own session with the SDC's derates,
+at data slews of 5 to 320 ps and clock slews of 10 to 80 ps. The view keeps these tables with a
+margin of 3 ps on every arc, which covers the linear interpolation between their points.
+
+A Liberty arc holds one delay for the early and the late path. The clock-to-output arcs are the
+latest path to each output, so the top's SDC takes them early at 0.88 instead of 0.95. The
+earliest path to any output is at least 0.926 of the latest at every corner and clock slew,
+and 0.95 x 0.926 = 0.88. The view is written in functional mode, since sign-off takes one view
+a corner. In scan shift it misses the shift-only paths from the scan inputs, which have more
+than 5 ns of slack, and flat timing checks that mode in full.
+
 Power
 -----
 

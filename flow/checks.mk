@@ -160,6 +160,21 @@ check-flat-timing:
 check-clock-tree:
 	$(call FLAT_CHECK,clock-tree,$(FLAT),$(FLAT_SDC))
 
+# The tile's timing view against flat timing, term by term on the worst tile-edge paths
+# A report for the run records, not a check.
+TILE_MODEL_TERMS := $(CHECKS)/tile_model
+.PHONY: tile-model-terms
+tile-model-terms:
+	mkdir -p $(TILE_MODEL_TERMS)
+	python3 -B scripts/tile_model_terms.py --top-netlist $(FLAT_TOP_SIGNOFF)/layout/final.v \
+	  --top-spef SS=$(FLAT_TOP_SIGNOFF)/parasitics/SS.spef FF=$(FLAT_TOP_SIGNOFF)/parasitics/FF.spef \
+	  --tile-netlist $(FLAT_TILE_SIGNOFF)/layout/final.v \
+	  --tile-spef SS=$(FLAT_TILE_SIGNOFF)/parasitics/SS.spef FF=$(FLAT_TILE_SIGNOFF)/parasitics/FF.spef \
+	  --tile-view SS=$(TOP_VIEWS)/mjv_tile_slow.lib FF=$(TOP_VIEWS)/mjv_tile_fast.lib --sdc $(FLAT_SDC) \
+	  --kit-lib $(KIT_LIB) --threads $(CHECK_THREADS) --timeout $(FLAT_TIMEOUT) --work $(TILE_MODEL_TERMS) \
+	  --rst $(TILE_MODEL_TERMS)/terms.rst > $(TILE_MODEL_TERMS).txt
+	head -n 20 $(TILE_MODEL_TERMS).txt
+
 # One slow functional session on bad constraints serves both self-tests, and each must fail for
 # the reason that its bad input gives.
 FLAT_BAD_SDC := $(FLAT)/selftest/bad_func.sdc

@@ -17,3 +17,6 @@ pictures: build/picture/mjv_top_groute.png
 
 $(eval $(call picture_rule,build/mjv_top/final.odb,build/picture/mjv_top_final.png))
 pictures: build/picture/mjv_top_final.png
+
+$(eval $(call picture_rule,build/mjv_tile/8_eco.odb,build/picture/mjv_tile_final.png))
+pictures: build/picture/mjv_tile_final.png
