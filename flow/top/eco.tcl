@@ -82,7 +82,7 @@ foreach pin [all_registers -clock_pins] {
 # Failing endpoints
 set failing {}
 foreach end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $setup_margin -sort_by_slack] {
+    -slack_max $::env(TOP_ECO_SETUP_MARGIN) -sort_by_slack] {
   lappend failing [get_full_name [$end pin]]
 }
 puts "eco: [llength $failing] endpoints under $::env(TOP_ECO_SETUP_MARGIN) ps of setup slack"
