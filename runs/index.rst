@@ -16,6 +16,7 @@ tile-4    tile      routed, whole sign-off run         -9.5        -11.0       +
 tile-5    tile      ECO, whole sign-off run            +12.3       0.0         +6.5        0           0      3,359          tile-signoff
 tile-6    tile      same database, whole sign-off run  +12.3       0.0         +6.5        0           0      3,359          tile-signoff
 tile-6c   tile      clean checkout, whole sign-off     +12.3       0.0         +6.5        0           0      3,359          tile-signoff
+tile-7    tile      same database, sign-off with goal  +12.3       0.0         +6.5        0           0      3,359          tile-signoff
 top-1     top       global route                       -1905       -39,800     --          0           --     87,588         top-placement
 top-2     top       detailed placement                 -122.9      -1,578      --          --          --     87,565         top-placement
 top-3     top       global route                       -67.1       -250.2      --          0           --     87,405         top-placement
@@ -27,10 +28,14 @@ top-8     top       routed, ECO, sign-off to drc       -0.24       -0.24       +
 top-9     top       routed, ECO, whole sign-off run    +1.3        0.0         +11.4       0           19     88,082         top-route
 top-10    top       routed, ECO, drc-only sign-off     +6.5        0.0         +2.5        0           0      88,431         top-route
 top-11    top       buffer ECO, whole sign-off run     +6.7        0.0         +2.6        0           0      88,431         top-route
+top-12    top       new tile view, ECO, flat timing    +1.8        0.0         +4.4        0           0      88,442         top-route
+top-13    top       view fixed, ECO, whole sign-off    +0.4        0.0         +4.7        0           0      88,443         top-route
 ========  ========  =================================  ==========  ==========  ==========  ==========  =====  =============  ==========================
 
 The DRC column counts router violations until top-8 and the sign-off deck's judged markers
 from top-9. top-10's slack and hold are the flow's own figures on its extraction; top-11's
-are sign-off's. top-11 is the layout that gives SIGNOFF PASS at the top.
+are sign-off's, as are top-13's; top-12's are the flow's own. top-13 is the layout that gives
+SIGNOFF PASS at the top and passes every own check, flat timing included. The tile's timing
+view against flat timing is recorded in tile-model.
 The own checks on the final layout are recorded in own-checks. The sizing choice is recorded in sizing. Hold before the clock tree (tile-1) is on scan inputs
 and was left for repair after the tree.

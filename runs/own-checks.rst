@@ -2,7 +2,7 @@ Own checks on the final layout
 ==============================
 
 ``make checks`` runs the project's own scripts on the final netlists of both levels (the
-tile's ECO database of tile-6 and the top of top-11) and on the two levels' sign-off runs. Each
+tile's ECO database of tile-6 and the top of top-13) and on the two levels' sign-off runs. Each
 prints one line, ``check NAME: PASS`` or ``FAIL``, and fails when it cannot run. Each is seen
 to fail on a bad input by ``make checks-selftest``.
 
@@ -16,22 +16,25 @@ scan-shift         PASS    tile: 4 chains of 855 to 856 flops, every bit out aft
 scan-shift-top     PASS    17 chains of 3,568 to 3,573 flops (0 to 15) and 349 (16), up to
                            3,773 shifts, every link traced and every bit out on time
 gating             PASS    97.7% of 57,465 flops behind a clock gate (tile 98.0%, band 92.3%)
-slvt               PASS    0.3% of 406,620 cells
-flat-timing        FAIL    setup -34.9 ps (func, SS) at the tile edge, band to tile 15; hold
-                           +6.4 ps (func, FF), inside a tile; tile edge hold +23.9 ps
-clock-tree         PASS    insertion 557.1 ps (limit 600) and skew 72.1 ps at the slow corner,
-                           74.3 ps at the fast (limit 100)
+slvt               PASS    0.3% of 406,723 cells (tile 0.3%, band 0.6%)
+flat-timing        PASS    setup +0.4 ps (func, SS) inside the band; tile edge setup +8.6 ps,
+                           band to tile 15; hold +7.2 ps (func, FF) inside a tile; tile edge
+                           hold +36.0 ps
+clock-tree         PASS    insertion 550.0 ps (limit 600) and skew 59.9 ps at the slow corner,
+                           67.2 ps at the fast (limit 100)
 ir-combined        PASS    VDD 1.19%, VSS 1.22% (limit 3%): the top's drop at tile 5 plus the
                            tile's own worst
 power              PASS    typical corner, 1,000 cycles of each bench run on the final
                            netlists: idle 8.24 mW (4.5%), partial load 41.99 mW (22.9%), full
-                           load 183.28 mW
+                           load 183.28 mW; full load also 149.15 mW at SS and 241.51 mW at FF,
+                           from the same activity, not judged
 =================  ======  ===================================================================
 
-The table is for top-11 and the tile of tile-6 (``make checks`` on the main build, in parts:
-gating, SLVT, reset and both scan checks, then power, then flat timing, clock tree and the
-combined drop, the last three with two sessions at a time). The figures of top-9, the layout
-before, are kept below where they explain a change.
+The table is for top-13 and the tile of tile-6 and tile-7 (the same layout), ``make checks``
+steps run one after another in the top-13 build, flat timing and the clock tree on the top's
+sign-off run. top-11's figures, the layout before, follow where they explain a change; its
+flat timing missed setup by 34.9 ps at the tile edge, which ``tile-model`` takes apart and
+top-13 closes.
 
 Flat timing (top-11)
 --------------------
@@ -47,10 +50,11 @@ against a mean of 483 ps for the group in top-9, where the same path had +16.8 p
 passes three hold buffers that the tile's own flow put there for its input hold budget (274
 ps of the path's 866 ps of data delay). The top's own timing, which reads the tile's Liberty
 view, passes the path, as does sign-off at the top (worst setup +6.7 ps); flat timing, with
-each tile's own netlist, extraction and derated clock tree, does not. The miss stands in
-``signoff/pending``. Cures that fit the flow: an ECO margin on setup at the tile inputs, so
-that the band's repeaters on such paths move to faster flavours, or no delay stage on the
-configuration group with the band entry balanced instead. Neither was run.
+each tile's own netlist, extraction and derated clock tree, does not. The record
+``tile-model`` traces the difference to the tile's view, which took the input at an ideal slew
+and left out the derates. With the view corrected, the top's repair sped up the broadcast in
+the band, and in top-13 the same path has +41.1 ps flat and the worst tile-edge setup path
++8.6 ps.
 
 Clock skew (top-11)
 -------------------

@@ -19,16 +19,16 @@ mjv_top,bench_crossing_interval_cycles,25
 mjv_top,bench_latency_cycles,71
 mjv_top,bench_steady_from_ns,324
 mjv_top,bench_steady_to_ns,1388
-mjv_top,cell_area_um2,3006.25
+mjv_top,cell_area_um2,3018.32
 mjv_top,core_area_um2,126586
 mjv_top,die_area_um2,128130
 mjv_top,excepted_endpoints,2077
 mjv_top,exceptions,18
-mjv_top,hold_slack_ns,0.002596
+mjv_top,hold_slack_ns,0.004654
 mjv_top,max_delays_ns,1
 mjv_top,period_ns,1
-mjv_top,power_mw,110.558
-mjv_top,setup_slack_ns,0.006704
+mjv_top,power_mw,110.556
+mjv_top,setup_slack_ns,0.000406
 mjv_top,synth_cells,10885
 mjv_top,timed_endpoints,23369
-mjv_top,wire_length_um,985318
+mjv_top,wire_length_um,984522

@@ -87,3 +87,13 @@ them: all 18 recorded figures lie within 2% of tile-5's. The rebuilt ECO netlist
 byte-for-byte the one in this checkout's build folder, and the ECO summary is the same
 (setup +12.0 ps and hold +6.4 ps by the flow's own extraction, five swaps). The top's part
 of that rebuild is recorded in the top's run record.
+
+Sign-off with the outline goal (tile-7)
+---------------------------------------
+
+At the RTL freeze the tile's outline joined its limits as a goal, ``die_area_um2`` at most
+5,315 um2. ``signoff run signoff/mjv_tile.toml`` on the same ECO database as tile-6 gave
+**SIGNOFF PASS**, 28 checks (goals among them: 5,314.4 um2), in 16 minutes at 4 cores. Its
+figures are those of tile-6: setup +12.3 ps, hold +6.5 ps, 3,359.2 um2 of cells. The run was
+made in the build of top-13, whose views stage streamed the tile's GDS again, so that the top's
+sign-off finds the tile's run on the same GDS.

@@ -248,6 +248,74 @@ counts from the tree's mean arrival, and +8 to +15 ps on scan links into the del
 configuration group. The flow repairs hold to a 15 ps margin at global route, which the
 routed wires then eat into.
 
+Fifth route: the tile's view corrected (top-12, top-13)
+-------------------------------------------------------
+
+Flat timing of top-11 missed setup by 34.9 ps on a configuration input of tile 15 that the top
+passed through the tile's Liberty view; the record ``tile-model`` takes the two apart and
+corrects the view. Both runs rebuilt the top from its floorplan on the new views, with the same
+scripts otherwise:
+
+- top-12 took the view with derated setup and hold tables over slew, and the tile's output
+  arcs early at 0.84. Its output arcs still held the SDC's 10 fF twice. It was timed flat on
+  the flow's extraction (setup +1.8 ps, tile edge +14.7 ps, hold +7.1 ps), not signed off.
+- top-13 takes the output arcs without the doubled load and early at 0.88, and leaves the
+  drivers out of the top's own model sessions. It is the layout of record.
+
+=========================================  ===============  ===============
+figure                                     top-12           top-13
+=========================================  ===============  ===============
+setup / hold at global route (ps)          +0.07 / +14.3    +0.02 / +14.3
+hold buffers at global route               1,555            1,558
+global route overflow                      0                0
+detailed route                             19 min, 0        21 min, 0
+setup / hold before the ECO (ps)           -11.5 / +4.4     -6.3 / +4.4
+ECO                                        3 swaps, 1       1 swap, 1 buffer
+                                           buffer
+setup / hold after the ECO (ps)            +1.8 / +4.4      +0.4 / +4.4
+=========================================  ===============  ===============
+
+Before its repair at global route, top-13's worst setup was -87 ps, on the configuration
+broadcast into the far tiles, which the old view had hidden; the repair took it to +0.02 ps,
+and the ECO moved one repeater of ``g_tile[15].u_tile/r2_track[7]`` to SLVT.
+
+Sign-off of top-13
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mjv_top.toml -j 4 --record`` on top-13 gave **SIGNOFF PASS**: 29 checks
+passed; frozen, antenna, rebuilt, faults and record were not applicable. It took 64 minutes
+beside the own checks. ``runs/signoff.csv`` holds its figures.
+
+=========================================  ===============================================
+figure                                     top-13
+=========================================  ===============================================
+setup, worst over modes and corners        +0.4 ps, func SS
+hold, worst over modes and corners         +4.7 ps, func FF
+clock latency / skew, the top's registers  505 ps / 43 ps at SS (sign-off's clock check)
+clock slew                                 48.2 ps (limit 60)
+worst slew / capacitance                   278.7 ps (limit 320) / 6.7 fF (limit 23.0)
+static drop                                VDD 1.00%, VSS 1.02% (limit 2%)
+power at the workload, typical corner      110.6 mW, of which 100.6 mW in the tiles
+drc                                        0 judged markers; 138,216 in rules that stock
+                                           blocks break too
+routing                                    0 router violations
+die area                                   128,130 um2 (goal at most 128,200)
+=========================================  ===============================================
+
+Worst paths, as the run reports them::
+
+  setup/func/SS  +0.000406 ns  u_band.u_result.mask[24]$_SDFF_PP0_/QN to
+                               u_band.u_result.word_slot[0]$_SDFF_PP0_/D
+  hold/func/FF   +0.004654 ns  cl_data[137] to u_band.u_ingress.g_cl_in[2].data[41]$_DFF_P_/D
+  hold/shift/FF  +0.010787 ns  u_band.u_result.column_word[0][63]$_DFF_P_/QN to
+                               u_band.u_ingress.tile_cl_valid[14]$_SDFF_PP0_/SI
+
+The setup path is inside the band's result unit, the candidate mask into the word slot
+select, which has been the band's own worst since top-9 (+0.4 ps flat as well). Setup is met
+with almost no margin there: the ECO stage moves a cell one flavour step only, and its 5 ps
+margin left this endpoint at +0.4 ps once the one swap on the broadcast was made. Hold is the
+input lane's port path again, +4.7 ps against +2.6 ps in top-11.
+
 Rebuild from a clean checkout (top-11)
 --------------------------------------
 

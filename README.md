@@ -10,37 +10,47 @@ levels: sixteen copies of one hardened tile (`mjv_tile`, one 22.5-degree sector 
 
 ![The routed top: 16 tiles above the band](doc/images/mjv_top_final.png)
 
-The picture shows the routed top of run top-11 in runs/: the tiles in light blue, the band's
-logic cells in blue, its flops in orange and the clock tree's buffers in red.
+The picture shows the routed top of run top-11 in runs/ (top-13 has the same floorplan): the
+tiles in light blue, the band's logic cells in blue, its flops in orange and the clock tree's
+buffers in red. runs/images/mjv_tile_final.png shows the routed tile.
 
-**Both levels give SIGNOFF PASS.** The tile passes (runs tile-6 and tile-6c: 26 and 27 checks,
-the rest not applicable), and so does the top, routed with its clock tree and closed by an ECO
-stage (run top-11: 29 checks passed; frozen, antenna, rebuilt, faults and record not
-applicable). A rebuild of both levels from a clean checkout gave the same layout and passed
-sign-off at both levels again, with the top's recorded figures matched (runs/top-route). One
-of the project's own checks fails: flat timing through both levels misses setup by 34.9 ps
-on one band-to-tile path that the top's own timing, which reads the tile's Liberty view,
-passes. It stands in `signoff/pending`. Figures below name the run in runs/ that gave them.
+**Both levels give SIGNOFF PASS, and every own check passes.** The tile passes (tile-7: 28
+checks, with the outline goal), and so does the top, rebuilt on the corrected tile view
+(top-13: 29 checks passed; frozen, antenna, rebuilt, faults and record not applicable).
+Flat timing through both levels now passes too (setup +0.4 ps, hold +7.2 ps), so
+`signoff/pending` is empty. The design is not yet signed off in the project's sense: that
+takes one uninterrupted `make signoff` from a clean checkout that exits 0, and the last clean
+rebuild (of top-11, in three parts) predates the fixes of top-13. Figures below name the run
+in runs/ that gave them.
+
+What changed since top-11: the tile's Liberty view was 69 ps optimistic against flat timing
+on a configuration input into tile 15 (an ideal input slew and no OCV derates in the tool's
+setup arcs) and about 28 ps slow on its outputs (the SDC's output load counted twice). The
+view is now written with derated setup and hold tables over data and clock slew, and the
+top takes its output arcs early at 0.88 (doc/spec.rst, "Timing model of the tile";
+runs/tile-model.rst). The top's own repair then closed the configuration broadcast in the
+band.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, WNS >= 0 | tile +12.3 ps and top +6.7 ps by sign-off; **-34.9 ps timed flat across both levels: missed**, on one band-to-tile path | tile-6, top-11, checks |
-| hold at the fast corner | met | tile +6.5 ps and top +2.6 ps by sign-off; +6.4 ps flat, inside a tile | tile-6, top-11, checks |
+| compute clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, WNS >= 0 | tile +12.3 ps and top +0.4 ps by sign-off; +0.4 ps timed flat across both levels (tile edge +8.6 ps) | tile-7, top-13, checks |
+| hold at the fast corner | met | tile +6.5 ps and top +4.7 ps by sign-off; +7.2 ps flat, inside a tile | tile-7, top-13, checks |
 | latency, first cycle to last word | at most 80 cycles | 71 (bench, workload) | bench |
 | crossing interval | 25 cycles | 25 (bench, workload) | bench |
-| clock insertion delay to every flop | at most 600 ps | 557.1 ps at the slow corner, at a tile's flop, flat | checks |
-| clock skew over every flop | at most 100 ps | 72.1 ps at the slow corner and 74.3 ps at the fast, flat; band flops 485 to 543 ps against the tiles' 499 to 557 ps | checks |
+| clock insertion delay to every flop | at most 600 ps | 550.0 ps at the slow corner, at a tile's flop, flat | checks |
+| clock skew over every flop | at most 100 ps | 59.9 ps at the slow corner and 67.2 ps at the fast, flat; band flops 490 to 536 ps against the tiles' 497 to 550 ps | checks |
 | flops behind clock gates | at least 92% | 97.7% of 57,465 flops (tile 98.0%, band 92.3%) | checks |
-| idle and partial-load power | at most 15% and 45% of full load | idle 8.24 mW (4.5%) and partial load 41.99 mW (22.9%) of 183.28 mW at full load, typical corner, over 1,000 cycles of each bench run | checks |
-| SLVT share of cells | at most 25% | 0.3% of 406,620 cells | checks |
-| tile utilization | 60% at start | 60.6% placed with taps, 67.6% routed; die 72.900 x 72.900 um | tile-2, tile-6 |
+| idle and partial-load power | at most 15% and 45% of full load | idle 8.24 mW (4.5%) and partial load 41.99 mW (22.9%) of 183.28 mW at full load, typical corner, over 1,000 cycles of each bench run; full load 149.15 mW at SS and 241.51 mW at FF | checks |
+| SLVT share of cells | at most 25% | 0.3% of 406,723 cells | checks |
+| tile utilization | 60% at start | 60.6% placed with taps, 67.6% routed; die 72.900 x 72.900 um (goal at most 5,315 um2) | tile-2, tile-7 |
+| top outline | goal at most 128,200 um2 | 342.144 x 374.490 um, 128,130 um2 | top-13 |
 | channels between tiles | at most 12 um | 10.04 um between columns, 10.26 um between rows | top-4 |
-| routing layers | tile M1-M5, top M1-M7, M8-M9 supply | by sign-off at both levels | tile-6, top-11 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20% and top 1.02% by sign-off; both together VDD 1.19%, VSS 1.22% | tile-6, top-11, checks |
-| global-route overflow | none | tile 0, top 0 | tile-3, top-10 |
-| cells | about 415,000 placed | 406,620 placed, filler aside (16 x 23,886 in the tile, 24,444 in the band) | checks |
+| routing layers | tile M1-M5, top M1-M7, M8-M9 supply | by sign-off at both levels | tile-7, top-13 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20% and top 1.02% by sign-off; both together VDD 1.19%, VSS 1.22% | tile-7, top-13, checks |
+| global-route overflow | none | tile 0, top 0 | tile-3, top-13 |
+| cells | about 415,000 placed | 406,723 placed, filler aside (16 x 23,886 in the tile, 24,547 in the band) | checks |
 
 The figures marked "checks" come from the project's own scripts (`make checks`, run on the
 final netlists and the sign-off runs of both levels), which cover what `signoff` does not
@@ -50,6 +60,20 @@ idle, partial-load and workload runs, the static drop of both levels together, a
 reset simulation, a scan shift through all 17 chains of the top and the four of the tile, and
 the clock-gating and SLVT shares. Each has a self-test in which it fails on a bad input
 (`make checks-selftest`). The clock-path slew check does not apply: no SDC limits clock slew.
+
+## Open
+
+- Setup at the top is met with +0.4 ps on the band's word-slot path
+  (`u_band.u_result.mask[24]` to `word_slot[0]`), and hold with +4.7 ps on a cluster-lane
+  input. The top's ECO stage had taken its 5 ps margin in the wrong unit and so treated only
+  failing endpoints; that is fixed at the head of main, after top-13 (runs/top-route).
+- In scan shift the top times the tiles through their functional view, which is up to 24.5 ps
+  optimistic on scan-input paths that have more than 5.3 ns of slack; flat timing checks that
+  mode in full (runs/tile-model).
+- The top's own Liberty view, handed to integration, carries one arc per output for early and
+  late paths; doc/integration.rst gives the early derate that integration must apply.
+- One uninterrupted `make signoff` from a clean checkout, with `make checks-selftest` in the
+  same session, has not been run on these fixes.
 
 ## Tools
 
@@ -69,23 +93,32 @@ testbench, coverage and mutants), the tile from synthesis through detailed place
 checks (unconstrained endpoints, constraints that match nothing, illegal placement,
 unconnected supplies, the floorplan and scan check and its self-test), and `signoff --early`
 on the placed tile and on the top's synthesized netlist, with tile views written from the
-placed tile. `.ci/run` calls it. A clean clone with an empty `HOME` passed it in 20.4 minutes
-(1,222 s, beside two sign-off runs), at the 20-minute aim, mostly in the top's mutants. Giving
-that step 4 cores (`-j 4`) did not make it faster (1,413 s on the loaded machine).
+placed tile. `.ci/run` calls it. The top's function checks, mostly its mutants, run beside
+the tile's steps, each step with its own log. A clean clone with an empty `HOME` passed it in
+13.2 minutes (792 s, beside the top's layout flow), against 20.4 minutes when the steps ran
+one after another.
 
     make -j 3 signoff
 
 rebuilds both levels from the committed files to their GDS and views, runs `signoff` whole
 on the tile and then the top, and the own checks (`make checks`), and logs each step and the
-wall time to `build/signoff-make.log`. From a clean checkout it rebuilt both levels to the
-same layout as top-11 and passed sign-off at both levels, in three parts (95 minutes, 24
-minutes and 2 hours 8 minutes, the clone brought up to two fixes in between; runs/top-route).
-It ends with exit status 1 while the own flat-timing check fails.
+wall time to `build/signoff-make.log`. Its last clean run rebuilt top-11, in three parts (95
+minutes, 24 minutes and 2 hours 8 minutes, runs/top-route), and ended with exit status 1 on
+the flat-timing miss that top-13 has since closed; it has not been run on the present state.
+
+    make views
+
+writes the hand-off views of the top from its final layout, without running a layout stage:
+the GDS with the tile's cells in it, a LEF abstract with the M8/M9 supply pins, a Liberty view
+at each corner, the netlists and parasitics of both levels, and the SDC of each mode with its
+port delays as numbers (doc/integration.rst). `make views-ports` times that view alone at the
+port budgets against the top's sign-off run.
 
 Other targets: `make tile-views` (the routed tile, its GDS, LEF, netlist, parasitics and a
 Liberty view for each corner), `make top-gds` (the routed top and its GDS), `make checks`,
-`make checks-selftest` (each own check on a bad input, which must fail), `make pictures`.
-Results go to `build/`, which may be a link to a cache folder.
+`make checks-selftest` (each own check on a bad input, which must fail), `make
+tile-model-terms` (the tile's view against flat timing on the worst tile-edge paths),
+`make pictures`. Results go to `build/`, which may be a link to a cache folder.
 
 ## RTL freeze
 
@@ -105,5 +138,5 @@ um2 (core 70.74 um square), for `die_area_um2` in the limits.
 | flow/ | Yosys and OpenROAD scripts, one per stage, and their make fragments |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configurations, the locked limits and the list of open items |
-| doc/ | specification, interface and design review |
+| doc/ | specification, interface, integration notes and design review |
 | runs/ | the table of runs and a record of each run that decided something |
