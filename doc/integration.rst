@@ -19,8 +19,10 @@ wiring across the macro.
 
 The flow hands over the routed GDS, DEF, netlist and parasitics of the top (``make top-gds``), the
 tile's GDS, LEF, netlist, parasitics and a Liberty view for each corner (``make tile-views``), and
-the constraints of both modes in ``constraints/``. It writes no abstract LEF or Liberty view of
-``mjv_top`` itself (see Open items).
+the constraints of both modes in ``constraints/``. ``make views`` collects the macro's own set in
+``build/views``: its GDS with the tile's cells in it, an abstract LEF, a Liberty view for each
+corner (see Timing view), the netlists and parasitics of both levels, and the constraints of both
+modes with their port delays written as numbers for the slow corner.
 
 Pins
 ----
@@ -107,6 +109,54 @@ thinnest port slack is hold on the cluster lanes, +2.6 ps at the fast corner (``
 The result lane has +285.6 ps of setup at the slow corner and +57.1 ps of hold at the fast, and
 the scan outputs +5,479 ps and +65.9 ps in shift mode. Sign-off holds ``scan_en`` constant in each mode, so its change is not
 timed there. The layout flow gave it the whole ``clk`` cycle from the reference edge.
+
+Timing view
+-----------
+
+The Liberty view of each corner is written in functional mode from the final layout. Its inputs
+carry setup and hold tables over data and clock slew, measured with the sign-off derates. Its
+outputs carry clock-to-output arcs, and the APB outputs also combinational arcs from the APB
+inputs, because ``apb_ready``, ``apb_slverr`` and the read data are decoded from the transfer's
+address and control within the access phase.
+
+A Liberty arc holds one delay for early and late paths, and each output arc of the view is the
+latest path. A chip flow must therefore take the view's arcs early at 0.95 x r instead of 0.95,
+where r is the smallest ratio of the earliest to the latest path of an arc. ``make views``
+measures r on the final layout without derates and without output load, at each clock slew of
+the view (10, 40 and 80 ps) and at each data slew for the combinational arcs, and prints it in
+its log. The figures below are from top-13.
+
+=================================  ==============  =====  =====  =====
+outputs                            arcs from       SS     TT     FF
+=================================  ==============  =====  =====  =====
+``res_bx``, ``res_valid``,         ``clk``         0.961  0.965  0.968
+``res_data``
+``scan_out[0]`` to ``[15]``        ``clk``         0.962  0.965  0.967
+``scan_out[16]``                   ``pclk``        0.951  0.955  0.957
+``apb_rdata``                      ``pclk``        0.317  0.335  0.347
+``apb_rdata``                      APB inputs      0.330  0.339  0.350
+``apb_ready``, ``apb_slverr``      ``pclk``        0.388  0.408  0.425
+``apb_ready``, ``apb_slverr``      APB inputs      0.445  0.447  0.442
+=================================  ==============  =====  =====  =====
+
+The view's arcs are taken early at 0.90, which is 0.95 x 0.951 rounded down, from
+``scan_out[16]`` at the slow corner (top-13)::
+
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */mjv_top]
+
+The APB outputs are the exception. ``apb_rdata[11]`` leaves its configuration register through
+three cells, but it is also gated by the busy and error decode, eighteen cells from
+``config_req``. Its earliest path is 330 ps against a latest of 1,041 ps at the slow corner. The
+APB arcs need 0.30, and at 0.30 the view puts the result lane's hold at -179.3 ps at the fast
+corner, against +61.9 ps in sign-off (top-13). Hold at the APB outputs is therefore checked in a
+second run with the view's arcs early at 0.30, and every other check comes from the run at 0.90.
+At 0.90 the view overstates hold at ``apb_rdata[11]`` by 134.3 ps at the slow corner, and at
+0.30 it lies below sign-off at every APB output (top-13).
+
+``write_timing_model`` leaves out the resistance of the wire between an output's last buffer and
+its pin, through which the chip's load is charged. ``make views`` therefore measures each
+output's delay at a 10 fF load and adds the difference to its tables in proportion to the load.
+The largest such term is 8.5 ps, at ``apb_ready`` at the fast corner (top-13).
 
 Supply
 ------
@@ -257,8 +307,9 @@ Open items
   band's register ``u_band.u_timer.r2_track[14]`` into tile 15's configuration register (top-11,
   tile-6). The top's sign-off, which reads the tile's Liberty view, passes the same path. Until
   this is closed the macro is not signed off, although sign-off passes at both levels.
-- The flow writes no abstract LEF or Liberty view of ``mjv_top``. A chip flow has to read the
-  top's DEF, netlist and parasitics until it does.
+- The Liberty view holds one delay an arc, so hold at the APB outputs needs its own run with
+  the view's arcs early at 0.30 (see Timing view). A separate view for early paths would remove
+  that run.
 - DRC ran on 266 of the top's 1,330 windows (top-11) and on 36 of the tile's 64 (tile-6). The kit
   has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins without extracting
   devices, and it has no antenna rules.

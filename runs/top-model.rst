@@ -4,9 +4,9 @@ Timing view of the top
 Run top-13 is the new layout of the top. ``make -j 2 views`` wrote its hand-off views from the
 final database in 9 min 38 s, each corner's Liberty view in a session of its own at 4 threads.
 ``scripts/top_model_ports.py`` then timed the view alone at the port budgets of the specification
-and compared the worst port slacks with the top-13 sign-off run, at SS, TT and FF in functional
-mode. The view's output arcs were taken early at 0.90 and, for the APB outputs' hold, at 0.30
-(``--early-derate``).
+and compared the worst port slacks with the top-13 sign-off run, whose verdict was PASS, at SS,
+TT and FF in functional mode. Each comparison took under 4 s. The view's output arcs were taken
+early at 0.90 and, for the APB outputs' hold, at 0.30 (``--early-derate``).
 
 Early derate of the view
 ------------------------

@@ -34,6 +34,13 @@ foreach lib $::env(PORTS_LIBS) {
 read_verilog $::env(PORTS_WRAPPER)
 link_design mjv_top_view
 read_sdc $::env(PORTS_SDC)
+if {$::env(PORTS_EARLY_DERATE) ne ""} {
+  set view_cell [get_lib_cells */mjv_top]
+  if {![llength $view_cell]} {
+    error "no cell mjv_top in the view"
+  }
+  set_timing_derate -early -cell_delay $::env(PORTS_EARLY_DERATE) $view_cell
+}
 set out [open $::env(PORTS_OUT) w]
 foreach side {max min} {
   foreach path [sta::find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
@@ -51,6 +58,8 @@ def parse_arguments():
     parser.add_argument("--views", default="build/views", help="folder of make views")
     parser.add_argument("--signoff", default="build/signoff/mjv_top/timing", help="timing folder of the sign-off run")
     parser.add_argument("--mode", default="func")
+    parser.add_argument("--early-derate", type=float,
+                        help="early derate on the view's arcs, in place of the SDC's for every cell")
     parser.add_argument("--corners", nargs="+", default=list(SIGNOFF_CORNERS))
     parser.add_argument("--kit-lib", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lib/NLDM"))
     parser.add_argument("--work", default="build/views/work/ports")
@@ -162,6 +171,15 @@ def worst_by_interface(rows, port_sets):
     return worst
 
 
+# Worst slack (ps) at each output port and side
+def worst_by_output(rows, port_sets):
+    worst = {}
+    for side, _, end, slack in rows:
+        if interface_of(end, port_sets):
+            worst[(end, side)] = min(worst.get((end, side), slack), slack)
+    return worst
+
+
 def view_slacks(arguments, corner, lines, written, arrivals, port_sets):
     work = Path(arguments.work) / corner
     work.mkdir(parents=True, exist_ok=True)
@@ -175,7 +193,8 @@ def view_slacks(arguments, corner, lines, written, arrivals, port_sets):
     out = work / "paths.tsv"
     out.unlink(missing_ok=True)
     environment = {"PORTS_LIBS": " ".join(drivers + [view]), "PORTS_WRAPPER": str(work / "wrapper.v"),
-                   "PORTS_SDC": str(work / "constraints.sdc"), "PORTS_OUT": str(out)}
+                   "PORTS_SDC": str(work / "constraints.sdc"), "PORTS_OUT": str(out),
+                   "PORTS_EARLY_DERATE": "" if arguments.early_derate is None else str(arguments.early_derate)}
     run_tool(["sta", "-no_splash", "-threads", str(arguments.threads), "-exit", str(work / "paths.tcl")],
              work / "session.log", arguments.timeout, environment)
     text = out.read_text().splitlines() if out.is_file() else []
@@ -185,7 +204,7 @@ def view_slacks(arguments, corner, lines, written, arrivals, port_sets):
     for line in text[:-1]:
         side, start, end, slack = line.split("\t")
         rows.append((side, start, end, float(slack)))
-    return worst_by_interface(rows, port_sets)
+    return worst_by_interface(rows, port_sets), worst_by_output(rows, port_sets)
 
 
 def signoff_slacks(arguments, corner, port_sets):
@@ -201,7 +220,14 @@ def signoff_slacks(arguments, corner, port_sets):
         rows.append((side, start, end, float(slack) * 1000))
     if not rows:
         raise CannotRun(f"no slacks in {facts}")
-    return worst_by_interface(rows, port_sets)
+    return worst_by_interface(rows, port_sets), worst_by_output(rows, port_sets)
+
+
+def print_table(header, table, left):
+    widths = [max(len(str(row[index])) for row in [header] + table) for index in range(len(header))]
+    for row in [header] + table:
+        print("  ".join(str(cell).ljust(width) if index < left else str(cell).rjust(width)
+                        for index, (cell, width) in enumerate(zip(row, widths))))
 
 
 def show(value):
@@ -221,15 +247,16 @@ def main():
         print(f"top model ports: cannot run: {error}")
         return 1
 
-    print(f"Worst port slack (ps) in mode {arguments.mode}: the view of {arguments.views} alone against sign-off "
-          f"({arguments.signoff})")
+    derate = "the SDC's" if arguments.early_derate is None else f"{arguments.early_derate:.2f}"
+    print(f"Worst port slack (ps) in mode {arguments.mode}: the view of {arguments.views} alone, its arcs early at "
+          f"{derate}, against sign-off ({arguments.signoff})")
     header = ["interface", "budget", "corner", "setup, sign-off", "setup, view", "difference",
               "hold, sign-off", "hold, view", "difference"]
     table = []
     optimistic = []
     for label, name in INTERFACES:
         for corner in arguments.corners:
-            signoff, view = results[corner]
+            (signoff, _), (view, _) = results[corner]
             row = [label, budget.get(name, "none"), SIGNOFF_CORNERS[corner]]
             for side in ["max", "min"]:
                 reference, timed = signoff.get((label, side)), view.get((label, side))
@@ -239,12 +266,38 @@ def main():
                     optimistic.append(f"{label} {'setup' if side == 'max' else 'hold'} at "
                                       f"{SIGNOFF_CORNERS[corner]} by {difference:.1f} ps")
             table.append(row)
-    widths = [max(len(str(row[index])) for row in [header] + table) for index in range(len(header))]
-    for row in [header] + table:
-        print("  ".join(str(cell).ljust(width) if index < 3 else str(cell).rjust(width)
-                        for index, (cell, width) in enumerate(zip(row, widths))))
+    print_table(header, table, 3)
+
+    # Each output port against its own sign-off slack, since an interface's worst port can hide
+    # a port whose view is far more optimistic
+    print("Output ports where the view is furthest above sign-off (ps)")
+    header = ["interface", "corner", "setup, port", "difference", "hold, port", "difference"]
+    table = []
+    unmatched = []
+    for label, _ in INTERFACES:
+        for corner in arguments.corners:
+            (_, signoff), (_, view) = results[corner]
+            row = [label, SIGNOFF_CORNERS[corner]]
+            for side in ["max", "min"]:
+                ports = [(port, slack) for (port, wanted), slack in signoff.items()
+                         if wanted == side and interface_of(port, port_sets) == label]
+                if not ports:
+                    break
+                unmatched += [f"{port} {side} at {SIGNOFF_CORNERS[corner]}" for port, _ in ports
+                              if (port, side) not in view]
+                difference, port = max(((view[(port, side)] - slack, port) for port, slack in ports
+                                        if (port, side) in view), default=(None, "none"))
+                row += [port, show(difference)]
+                if difference is not None and difference > OPTIMISTIC_PS:
+                    optimistic.append(f"{port} {'setup' if side == 'max' else 'hold'} at "
+                                      f"{SIGNOFF_CORNERS[corner]} by {difference:.1f} ps")
+            else:
+                table.append(row)
+    print_table(header, table, 2)
+    if unmatched:
+        print("not timed through the view: " + "; ".join(unmatched))
     print(f"view more than {OPTIMISTIC_PS:.0f} ps optimistic: " + ("; ".join(optimistic) if optimistic else "nowhere"))
-    return 0
+    return 1 if unmatched else 0
 
 
 if __name__ == "__main__":

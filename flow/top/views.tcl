@@ -239,6 +239,195 @@ set output [linsert $output [expr {$template_start - 1}] {*}$templates]
 if {$replaced != [array size measured]} {
   error "views: [array size measured] input arcs measured, $replaced in the model"
 }
+
+# Earliest against latest path of each output arc
+# A Liberty arc holds one delay for early and late, and write_timing_model writes the latest
+# path, so a user of the view must take its arcs early at 0.95 x r instead of 0.95. r is the
+# smallest ratio of earliest to latest path delay, found here without derates and without the
+# SDC's exceptions: clock-to-output arcs at each clock slew, combinational arcs at each data
+# slew. A clock-to-output delay counts from the clock's edge at its port.
+unset_timing_derate
+unset_path_exceptions -to [all_outputs]
+foreach clock [all_clocks] {
+  foreach source_pin [get_property $clock sources] {
+    set clock_of([get_full_name $source_pin]) $clock
+  }
+}
+
+set output_arcs {}
+foreach line $output {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  regexp {^\s*related_pin : "([^"]+)";} $line -> related_pin
+  if {[regexp {^\s*timing_type : (rising_edge|combinational);} $line -> type]} {
+    lappend output_arcs [list $pin $related_pin $type]
+  }
+}
+
+# Path delay to one edge of an output, or "" where no path ends on that edge. A combinational
+# path counts from its input's arrival, a clocked one from the clock's edge at 0.
+proc arc_delay {kind from to side edge} {
+  set paths [sta::find_timing_paths -from $from -${edge}_to $to -path_delay $side -group_path_count 1 \
+    -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  set points [get_property [lindex $paths 0] points]
+  set delay [get_property [lindex $points end] arrival]
+  if {$kind eq "combinational"} {
+    set delay [expr {$delay - [get_property [lindex $points 0] arrival]}]
+  }
+  return $delay
+}
+
+# Smallest ratio over each output bus and over every arc, with where it was found
+proc measure_arc {kind from to arc slew} {
+  global smallest measured_arcs
+  lassign $arc pin related_pin
+  set source [expr {$kind eq "combinational" ? "inputs" : $related_pin}]
+  set bus "[regsub {\[\d+\]$} $pin {}] from $source"
+  foreach edge {rise fall} {
+    set latest [arc_delay $kind $from $to max $edge]
+    set earliest [arc_delay $kind $from $to min $edge]
+    if {$latest eq "" && $earliest eq ""} continue
+    if {$latest eq "" || $earliest eq "" || $latest <= 0} {
+      error "views: the $edge of $arc has an earliest path of '$earliest' and a latest of '$latest' ps"
+    }
+    dict incr measured_arcs $arc
+    set ratio [expr {$earliest / $latest}]
+    foreach key [list $bus all] {
+      if {![info exists smallest($key)] || $ratio < [lindex $smallest($key) 0]} {
+        set smallest($key) [list $ratio "$pin $edge from $related_pin, $slew ps slew" $earliest $latest]
+      }
+    }
+  }
+}
+
+# Paths from the inputs are cut for the clock-to-output arcs, and only they are timed for the
+# combinational ones.
+set measured_arcs {}
+set_false_path -from $inputs -to [all_outputs]
+set_input_transition [lindex $data_slews 0] $inputs
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew $clock_ports
+  foreach arc $output_arcs {
+    lassign $arc pin related_pin type
+    if {$type eq "rising_edge"} {
+      measure_arc clock $clock_of($related_pin) [get_ports $pin] $arc $clock_slew
+    }
+  }
+}
+unset_path_exceptions -from $inputs -to [all_outputs]
+set_input_transition $middle_clock_slew $clock_ports
+foreach data_slew $data_slews {
+  set_input_transition $data_slew $inputs
+  foreach arc $output_arcs {
+    lassign $arc pin related_pin type
+    if {$type eq "combinational"} {
+      measure_arc combinational [get_ports $related_pin] [get_ports $pin] $arc $data_slew
+    }
+  }
+}
+foreach arc $output_arcs {
+  if {![dict exists $measured_arcs $arc]} {
+    error "views: no path for the arc of [lindex $arc 0] from [lindex $arc 1]"
+  }
+}
+foreach key [lsort [array names smallest]] {
+  if {$key eq "all"} continue
+  lassign $smallest($key) ratio where earliest latest
+  puts [format "views: %s corner, %s, earliest/latest %.3f (%s, %.1f/%.1f ps), 0.95 x r = %.2f" $corner $key \
+    $ratio $where $earliest $latest [expr {floor(95.0 * $ratio) / 100.0}]]
+}
+set ratio [lindex $smallest(all) 0]
+puts [format "views: %s corner, r = %.3f over %d output arcs, early derate 0.95 x r = %.2f" $corner $ratio \
+  [llength $output_arcs] [expr {floor(95.0 * $ratio) / 100.0}]]
+
+# Wire from each output's last buffer to its pin
+# write_timing_model charges a larger load through the last buffer alone and leaves out the
+# resistance of the wire behind it, which made the view up to 9 ps optimistic for setup at
+# 10 fF. Each output's delay tables take the difference measured at that load, in proportion
+# to the load beyond the pin's own capacitance.
+set probe_load 10
+foreach port [all_outputs] {
+  set pin [sta::get_port_pin_error port $port]
+  foreach edge {rise fall} {
+    set unloaded([get_full_name $port],$edge) [get_property $pin arrival_max_$edge]
+  }
+}
+set_load $probe_load [all_outputs]
+read_spef $source/final.spef
+
+# Linear interpolation in one row of a table
+proc row_value {loads values load} {
+  for {set index 1} {$index < [llength $loads] - 1 && [lindex $loads $index] < $load} {incr index} {}
+  set x0 [lindex $loads [expr {$index - 1}]]
+  set x1 [lindex $loads $index]
+  set y0 [lindex $values [expr {$index - 1}]]
+  set y1 [lindex $values $index]
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+set pin ""
+set table ""
+foreach line $output {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  regexp {^\s*capacitance : ([\d.]+);} $line -> own_load($pin)
+  regexp {^\s*(cell_rise|cell_fall)\(} $line -> table
+  if {[regexp {^\s*index_2\("([^"]+)"\);} $line -> loads] && [info exists unloaded($pin,rise)]} {
+    set table_loads($pin) [split [string map {" " ""} $loads] ","]
+  }
+  if {$table ne "" && [info exists unloaded($pin,rise)] && [regexp {^\s*values\("([^"]+)"} $line -> row] && \
+    ![info exists missing($pin,$table)]} {
+    set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+    set port_pin [sta::get_port_pin_error port [get_ports $pin]]
+    set loaded [get_property $port_pin arrival_max_$edge]
+    set values [split [string map {" " ""} $row] ","]
+    if {![info exists table_loads($pin)] || [llength $values] != [llength $table_loads($pin)]} {
+      error "views: the $table table of $pin is not over the load"
+    }
+    set own $own_load($pin)
+    set modelled [expr {[row_value $table_loads($pin) $values [expr {$own + $probe_load}]] - \
+      [row_value $table_loads($pin) $values $own]}]
+    set missing($pin,$table) [expr {($loaded - $unloaded($pin,$edge) - $modelled) / $probe_load}]
+  }
+  if {[regexp {^\s*values\(} $line]} {
+    set table ""
+  }
+}
+
+set corrected {}
+set largest {0 ""}
+set pin ""
+set table ""
+foreach line $output {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  regexp {^\s*(cell_rise|cell_fall)\(} $line -> table
+  if {$table ne "" && [info exists unloaded($pin,rise)] && [regexp {^(\s*)values\((.*)\);$} $line -> indent rows]} {
+    set slope $missing($pin,$table)
+    set own $own_load($pin)
+    set rows [lmap row [regexp -all -inline {"[^"]*"} $rows] {
+      set values [split [string map {"\"" "" " " ""} $row] ","]
+      set values [lmap load $table_loads($pin) value $values {
+        format %.5f [expr {$value + $slope * ($load - $own)}]
+      }]
+      string cat "\"" [joined $values] "\""
+    }]
+    lappend corrected "${indent}values([join $rows {, }]);"
+    if {abs($slope * $probe_load) > abs([lindex $largest 0])} {
+      set largest [list [expr {$slope * $probe_load}] "$pin $table"]
+    }
+    set table ""
+    continue
+  }
+  if {[regexp {^\s*values\(} $line]} {
+    set table ""
+  }
+  lappend corrected $line
+}
+set output $corrected
+puts [format "views: %s corner, output wires, largest change %.1f ps at %.0f fF (%s)" $corner \
+  [lindex $largest 0] $probe_load [lindex $largest 1]]
+
 set view $::env(VIEWS_OUT)/mjv_top_$corner.lib
 set channel [open $view w]
 puts -nonewline $channel [join $output "\n"]
