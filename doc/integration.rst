@@ -6,13 +6,13 @@ is set up over APB on ``pclk`` at 100 MHz, and has no other clock. Sixteen copie
 tile ``mjv_tile`` stand in a 4 x 4 array above a band of top-level logic along the south edge, and
 every pin except ``clk`` lies beside that band. What the ports carry, cycle by cycle, is given in
 "Interface of the jet-veto matcher". Each figure below names the run that gave it, as listed in
-"Runs". Run top-11 is the top's signed-off layout, and tile-6 the tile's.
+"Runs". Run top-13 is the top's signed-off layout, and tile-7 the tile's (the layout of tile-6).
 
 Outline and views
 -----------------
 
 The die is 342.144 x 374.490 um (128,130 um2) with its origin at the southwest corner, and the
-positions on this page are for the macro placed R0 (top-11). The band fills the rows from y =
+positions on this page are for the macro placed R0 (top-13). The band fills the rows from y =
 1.08 to 31.59 um, and the tiles, each 72.90 um square, start at y = 41.85 um. Signals are routed
 on M2 to M7 and the supply mesh covers the whole die on M8 and M9, so no layer is left for chip
 wiring across the macro.
@@ -28,7 +28,7 @@ Pins
 ----
 
 Every signal pin is 0.024 um wide and 0.192 um deep at the die edge. Positions are pin centres
-along the edge, from the DEF of top-11.
+along the edge, from the DEF of top-11 (top-13 has the same floorplan).
 
 ======  ============================================================  =====  ====================  ==========
 edge    pins, in order along the edge                                 layer  position (um)         pitch (um)
@@ -66,20 +66,20 @@ and parasitics, and without derates.
 ======================================  ==================  ==================  ==============
 figure                                  SS                  FF                  run
 ======================================  ==================  ==================  ==============
-``clk``, every flop (flat)              485.0 to 557.1 ps   293.5 to 367.7 ps   top-11, tile-6
-``clk`` skew over every flop (flat)     72.1 ps             74.3 ps             top-11, tile-6
-``clk``, mean at the port registers     503.8 ps            308.7 ps            top-11
-``pclk``, every flop (flat)             171.0 to 194.0 ps   98.5 to 110.4 ps    top-11
-``pclk``, mean at the port registers    180.9 ps            103.3 ps            top-11
+``clk``, every flop (flat)              490.1 to 550.0 ps   294.9 to 362.2 ps   top-13, tile-7
+``clk`` skew over every flop (flat)     59.9 ps             67.2 ps             top-13, tile-7
+``clk``, mean at the port registers     504.8 ps            308.7 ps            top-13
+``pclk``, every flop (flat)             168.7 to 194.1 ps   96.8 to 111.0 ps    top-13
+``pclk``, mean at the port registers    180.7 ps            103.4 ps            top-13
 ======================================  ==================  ==================  ==============
 
-At the typical corner the means at the port registers are 379.1 ps (``clk``) and 131.0 ps
+At the typical corner the means at the port registers are 379.4 ps (``clk``) and 131.0 ps
 (``pclk``). The port registers of ``clk`` lie within 25.0 ps of their mean at the slow corner
 (limit 50 ps). The specification caps insertion at 600 ps and skew at 100 ps so that the
 neighbours' trees can match the macro's. The port budgets below count from the mean at the port
 registers, so a neighbour's interface registers must see the same edge as those. That is the
-edge at the macro's ``clk`` pin, delayed by 503.8 ps at the slow corner and by 308.7 ps at the
-fast (top-11).
+edge at the macro's ``clk`` pin, delayed by 504.8 ps at the slow corner and by 308.7 ps at the
+fast (top-13).
 
 Port budgets
 ------------
@@ -104,8 +104,8 @@ resets         ``rst_n``, ``presetn``                       asynchronous        
 =============  ===========================================  =========================  ==================
 
 The macro's own share is the rest of the cycle, for example 600 ps from the cluster pins to the
-ingress registers, and it also covers the 30 ps setup uncertainty and the derates. In top-11 the
-thinnest port slack is hold on the cluster lanes, +2.6 ps at the fast corner (``cl_data[33]``).
+ingress registers, and it also covers the 30 ps setup uncertainty and the derates. In top-13 the
+thinnest port slack is hold on the cluster lanes, +4.7 ps at the fast corner (``cl_data[137]``).
 The result lane has +285.6 ps of setup at the slow corner and +57.1 ps of hold at the fast, and
 the scan outputs +5,479 ps and +65.9 ps in shift mode. Sign-off holds ``scan_en`` constant in each mode, so its change is not
 timed there. The layout flow gave it the whole ``clk`` cycle from the reference edge.
@@ -163,7 +163,7 @@ Supply
 
 ``VDD`` and ``VSS`` each have 16 pin shapes on M9, vertical straps 1.6 um wide on a 21.6 um pitch
 running from y = 1.071 to 373.419 um. The ``VDD`` straps are centred at x = 5.68 + 21.6k um and the
-``VSS`` straps at x = 3.08 + 21.6k um, for k = 0 to 15 (top-11). Horizontal M8 straps of the same
+``VSS`` straps at x = 3.08 + 21.6k um, for k = 0 to 15 (top-13). Horizontal M8 straps of the same
 width and pitch lie under them, and M7, M6 and M5 straps carry the mesh down to the band's rails
 and to each tile's M5 supply straps. The chip connects its grid to the M9 straps.
 
@@ -173,9 +173,9 @@ Sign-off computes each level with ideal supplies at its own pins, at 0.7 V.
 ==========================  =====  ==========================  ==========================  ==============
 level                       limit  VDD                         VSS                         run
 ==========================  =====  ==========================  ==========================  ==============
-top, down to the tile pins  2%     0.999% (6.99 mV), tile 5    1.018% (7.12 mV), tile 5    top-11
+top, down to the tile pins  2%     0.999% (6.99 mV), tile 5    1.018% (7.12 mV), tile 5    top-13
 tile, inside                1%     0.193% (1.35 mV)            0.204% (1.43 mV)            tile-6
-both together               3%     1.19%                       1.22%                       top-11, tile-6
+both together               3%     1.19%                       1.22%                       top-13, tile-7
 ==========================  =====  ==========================  ==========================  ==============
 
 The drop of the chip's own grid down to the M9 straps comes on top of these figures.
@@ -183,7 +183,7 @@ The drop of the chip's own grid down to the M9 straps comes on top of these figu
 Power
 -----
 
-Standard-cell power is measured on the final netlists of top-11 and tile-6 with their extracted
+Standard-cell power is measured on the final netlists of top-13 and tile-7 with their extracted
 parasitics. The testbench runs each load on the netlists, and its activity is averaged over 1,000
 cycles of ``clk``, from 325 to 1,325 ns of each run. The window starts at the first falling edge
 after cycle 324, where the testbench's loaded windows begin. The simulation has no delays, so
@@ -198,11 +198,12 @@ idle (``idle``)              TT       6.75            1.49        8.24         1
 partial load (``partial``)   TT       35.00           6.99        41.99        60.0          22.9%
 full load (``workload``)     TT       167.21          16.07       183.28       261.8         100%
 full load (``workload``)     SS       135.91          13.24       149.15       236.7         --
-full load (``workload``)     FF       221.14          20.37       241.50       313.6         --
+full load (``workload``)     FF       221.14          20.38       241.51       313.6         --
 ===========================  =======  ==============  ==========  ===========  ============  ===========
 
-All figures are from top-11 and tile-6. Currents are at the corner's supply: 0.70 V at TT, 0.63 V
-at SS (100 C) and 0.77 V at FF (0 C). Sign-off's own power figure of 110.6 mW at TT (top-11) is
+All figures are from top-13 and tile-7 (top-11 gave the same, but for 20.37 and 241.50 mW at
+FF). Currents are at the corner's supply: 0.70 V at TT, 0.63 V
+at SS (100 C) and 0.77 V at FF (0 C). Sign-off's own power figure of 110.6 mW at TT (top-13) is
 lower because it averages over the whole workload run of 2,091 ns, start-up included.
 
 Resets
@@ -255,7 +256,7 @@ clock gate, so all chains shift with the tiles asleep. The kit's scan flop has o
 output, so each chain inverts once a flop, and a chain of odd length returns its input inverted.
 
 =======  ===========================  ===========  ===============  =========================================
-chain    ports                        shift clock  flops (top-11)   content
+chain    ports                        shift clock  flops (top-13)   content
 =======  ===========================  ===========  ===============  =========================================
 0 to 15  ``scan_in[c]``,              ``clk``      3,568 (c mod 4   chain c mod 4 of the four tiles in
          ``scan_out[c]``                           = 0), 3,569      column c div 4 (855 or 856 flops each,
@@ -265,14 +266,14 @@ chain    ports                        shift clock  flops (top-11)   content
          ``scan_out[16]``
 =======  ===========================  ===========  ===============  =========================================
 
-Both clocks shift at 10 ns. The project's scan shift check simulated every chain of the top-11
+Both clocks shift at 10 ns. The project's scan shift check simulated every chain of the top-13
 netlist with ``rst_n`` and ``presetn`` held high, and every bit came out after exactly its chain's
 length.
 
 Sign-off conditions
 -------------------
 
-Both levels were signed off (top-11, tile-6) in a functional mode and a scan shift mode, with setup
+Both levels were signed off (top-13, tile-7) in a functional mode and a scan shift mode, with setup
 and hold timed at all three corners and one set of extracted parasitics for all of them.
 
 ======  =======  ===========
@@ -296,17 +297,19 @@ slew and capacitance                     the libraries' limits (320 ps slew), an
                                          60 ps of slew on the clock tree at TT
 =======================================  ==================================================
 
-In top-11 the worst setup slack was +6.7 ps (functional, SS), the worst hold slack +2.6 ps
-(functional, FF) and the worst clock slew 41.3 ps. The top times the tiles through the tile's
-Liberty views of tile-6.
+In top-13 the worst setup slack was +0.4 ps (functional, SS), the worst hold slack +4.7 ps
+(functional, FF) and the worst clock slew 48.2 ps. The top times the tiles through the tile's
+Liberty views, written from the tile's routed database with derated setup and hold tables over
+slew, and takes the tile's clock-to-output arcs early at 0.88 instead of 0.95
+("Specification of the jet-veto matcher", section "Timing model of the tile").
 
 Open items
 ----------
 
-- Flat timing through both levels misses setup by 34.9 ps at the slow corner on one path, from the
-  band's register ``u_band.u_timer.r2_track[14]`` into tile 15's configuration register (top-11,
-  tile-6). The top's sign-off, which reads the tile's Liberty view, passes the same path. Until
-  this is closed the macro is not signed off, although sign-off passes at both levels.
+- Setup at the top is met by +0.4 ps (top-13) on the band's word-slot path; the ECO stage now
+  keeps its 5 ps margin, which top-13 predates.
+- The macro is signed off at both levels and flat timing passes, but the one uninterrupted
+  rebuild from a clean checkout that makes it final has not been run on this state.
 - The Liberty view holds one delay an arc, so hold at the APB outputs needs its own run with
   the view's arcs early at 0.30 (see Timing view). A separate view for early paths would remove
   that run.
@@ -314,6 +317,6 @@ Open items
   has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins without extracting
   devices, and it has no antenna rules.
 - No SDC limits the slew on clock paths, so the clock-path slew check does not apply. The largest
-  clock slew timed flat was 78.9 ps at the slow corner (top-11).
+  clock slew timed flat was 78.9 ps at the slow corner (top-13), inside a tile.
 - The slow and fast power figures rest on the typical corner's simulated activity and on one set
   of parasitics.
