@@ -103,7 +103,5 @@ against the 6.29 mW that sign-off reports over its whole workload run. The simul
 delays, so glitches are not counted. The Verilator builds of the top took 38 minutes from
 scratch on the shared machine.
 
-Not run at the end: ``make checks-selftest``. Each self-test was seen to fail on its bad
-input when its check was written: the flat and clock-tree self-tests on the placed top with
-estimated wires, the power self-test on top-6, the top's scan-shift self-test on an earlier
-globally routed top, and the others on the tile of tile-6.
+``make checks-selftest`` ran in the top-13 build after the checks (19 minutes). In each of the
+ten self-tests the check failed on its bad input, as it must: 10 passed, 0 failed.
