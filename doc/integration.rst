@@ -6,7 +6,8 @@ is set up over APB on ``pclk`` at 100 MHz, and has no other clock. Sixteen copie
 tile ``mjv_tile`` stand in a 4 x 4 array above a band of top-level logic along the south edge, and
 every pin except ``clk`` lies beside that band. What the ports carry, cycle by cycle, is given in
 "Interface of the jet-veto matcher". Each figure below names the run that gave it, as listed in
-"Runs". Run top-13 is the top's signed-off layout, and tile-7 the tile's (the layout of tile-6).
+"Runs". Run top-14 is the top's signed-off layout, top-13 with three threshold swaps more in its
+ECO, and tile-7 the tile's (the layout of tile-6). Figures named top-13 hold for top-14.
 
 Outline and views
 -----------------
@@ -297,7 +298,7 @@ slew and capacitance                     the libraries' limits (320 ps slew), an
                                          60 ps of slew on the clock tree at TT
 =======================================  ==================================================
 
-In top-13 the worst setup slack was +0.4 ps (functional, SS), the worst hold slack +4.7 ps
+In top-14 the worst setup slack was +5.3 ps (functional, SS), the worst hold slack +4.7 ps
 (functional, FF) and the worst clock slew 48.2 ps. The top times the tiles through the tile's
 Liberty views, written from the tile's routed database with derated setup and hold tables over
 slew, and takes the tile's clock-to-output arcs early at 0.88 instead of 0.95
@@ -306,8 +307,8 @@ slew, and takes the tile's clock-to-output arcs early at 0.88 instead of 0.95
 Open items
 ----------
 
-- Setup at the top is met by +0.4 ps (top-13) on the band's word-slot path; the ECO stage now
-  keeps its 5 ps margin, which top-13 predates.
+- Setup at the top is met by +5.3 ps (top-14) on the band's word-slot path, and hold by +4.7 ps
+  on a cluster-lane input.
 - The macro is signed off at both levels and flat timing passes, but the one uninterrupted
   rebuild from a clean checkout that makes it final has not been run on this state.
 - The Liberty view holds one delay an arc, so hold at the APB outputs needs its own run with

@@ -30,12 +30,13 @@ top-10    top       routed, ECO, drc-only sign-off     +6.5        0.0         +
 top-11    top       buffer ECO, whole sign-off run     +6.7        0.0         +2.6        0           0      88,431         top-route
 top-12    top       new tile view, ECO, flat timing    +1.8        0.0         +4.4        0           0      88,442         top-route
 top-13    top       view fixed, ECO, whole sign-off    +0.4        0.0         +4.7        0           0      88,443         top-route
+top-14    top       ECO at its margin, whole sign-off  +5.3        0.0         +4.7        0           0      88,443         top-route
 ========  ========  =================================  ==========  ==========  ==========  ==========  =====  =============  ==========================
 
 The DRC column counts router violations until top-8 and the sign-off deck's judged markers
 from top-9. top-10's slack and hold are the flow's own figures on its extraction; top-11's
-are sign-off's, as are top-13's; top-12's are the flow's own. top-13 is the layout that gives
-SIGNOFF PASS at the top and passes every own check, flat timing included. The tile's timing
+are sign-off's, as are top-13's and top-14's; top-12's are the flow's own. top-14 is the layout
+that gives SIGNOFF PASS at the top with flat timing passing; top-13 passed every own check. The tile's timing
 view against flat timing is recorded in tile-model.
 The own checks on the final layout are recorded in own-checks. The sizing choice is recorded in sizing. Hold before the clock tree (tile-1) is on scan inputs
 and was left for repair after the tree.

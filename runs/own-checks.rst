@@ -36,6 +36,12 @@ sign-off run. top-11's figures, the layout before, follow where they explain a c
 flat timing missed setup by 34.9 ps at the tile edge, which ``tile-model`` takes apart and
 top-13 closes.
 
+top-14 is top-13 with two more threshold swaps in its ECO. On it flat timing passes with setup
++5.3 ps (func, SS, ``u_band.u_result.mask[24]`` to ``word_slot[2]``), the tile edge at +8.6 ps
+and hold at +7.2 ps; the clock tree passes with the same figures as top-13, and so do the top's
+scan shift, gating and SLVT. Reset, the tile's scan shift, power and the combined drop were not
+run again on it.
+
 Flat timing (top-11)
 --------------------
 

@@ -28,7 +28,7 @@ mjv_top,hold_slack_ns,0.004654
 mjv_top,max_delays_ns,1
 mjv_top,period_ns,1
 mjv_top,power_mw,110.556
-mjv_top,setup_slack_ns,0.000406
+mjv_top,setup_slack_ns,0.005346
 mjv_top,synth_cells,10885
 mjv_top,timed_endpoints,23369
 mjv_top,wire_length_um,984522

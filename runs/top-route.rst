@@ -316,6 +316,33 @@ with almost no margin there: the ECO stage moves a cell one flavour step only, a
 margin left this endpoint at +0.4 ps once the one swap on the broadcast was made. Hold is the
 input lane's port path again, +4.7 ps against +2.6 ps in top-11.
 
+ECO at its margin (top-14)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage selected its endpoints with ``find_timing_paths -slack_max`` in seconds, while
+the command takes the session's unit, picoseconds, so its 5 ps margin had been 0 ps and in
+top-13 it treated only the one failing endpoint. With the margin in picoseconds, top-14 reran
+the ECO on top-13's detailed route (the stages before it are unchanged):
+
+=========================================  ===============  ===============
+figure                                     top-13           top-14
+=========================================  ===============  ===============
+endpoints under the margin                 1                3
+ECO                                        1 swap, 1        3 swaps, 1
+                                           buffer           buffer
+setup / hold after the ECO, flow (ps)      +0.4 / +4.4      +5.3 / +4.4
+setup / hold by sign-off (ps)              +0.4 / +4.7      +5.3 / +4.7
+flat timing setup / hold (ps)              +0.4 / +7.2      +5.3 / +7.2
+=========================================  ===============  ===============
+
+The two new swaps are ``_12775_`` (to OA211x2 LVT) on the word-slot path and ``_09727_`` (to
+AO222x2 LVT) on a claim key. ``signoff run signoff/mjv_top.toml -j 4 --record`` on top-14 (68 minutes) gave
+**SIGNOFF PASS**, 29 checks, and ``runs/signoff.csv`` now holds its figures. Its worst setup
+path is the next word-slot bit, ``u_band.u_result.mask[24]`` to ``word_slot[2]``, at +5.3 ps;
+hold and everything else are as in top-13. Flat timing and the clock tree were checked again on it, and so were
+the top's scan shift, gating and SLVT; reset, the tile's scan shift, power and the combined drop
+were not run again, since the ECO only changed three cells' threshold flavour.
+
 Rebuild from a clean checkout (top-11)
 --------------------------------------
 

@@ -16,9 +16,9 @@ buffers in red. runs/images/mjv_tile_final.png shows the routed tile.
 
 **Both levels give SIGNOFF PASS, and every own check passes.** The tile passes (tile-7: 28
 checks, with the outline goal), and so does the top, rebuilt on the corrected tile view
-(top-13: 29 checks passed; frozen, antenna, rebuilt, faults and record not applicable).
-Flat timing through both levels now passes too (setup +0.4 ps, hold +7.2 ps), so
-`signoff/pending` is empty. The design is not yet signed off in the project's sense: that
+(top-13, and top-14 with its ECO at the intended margin: 29 checks passed; frozen, antenna,
+rebuilt, faults and record not applicable). Flat timing through both levels now passes too
+(top-14: setup +5.3 ps, hold +7.2 ps), so `signoff/pending` is empty. The design is not yet signed off in the project's sense: that
 takes one uninterrupted `make signoff` from a clean checkout that exits 0, and the last clean
 rebuild (of top-11, in three parts) predates the fixes of top-13. Figures below name the run
 in runs/ that gave them.
@@ -35,8 +35,8 @@ band.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, WNS >= 0 | tile +12.3 ps and top +0.4 ps by sign-off; +0.4 ps timed flat across both levels (tile edge +8.6 ps) | tile-7, top-13, checks |
-| hold at the fast corner | met | tile +6.5 ps and top +4.7 ps by sign-off; +7.2 ps flat, inside a tile | tile-7, top-13, checks |
+| compute clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, WNS >= 0 | tile +12.3 ps and top +5.3 ps by sign-off; +5.3 ps timed flat across both levels (tile edge +8.6 ps) | tile-7, top-14, checks |
+| hold at the fast corner | met | tile +6.5 ps and top +4.7 ps by sign-off; +7.2 ps flat, inside a tile | tile-7, top-14, checks |
 | latency, first cycle to last word | at most 80 cycles | 71 (bench, workload) | bench |
 | crossing interval | 25 cycles | 25 (bench, workload) | bench |
 | clock insertion delay to every flop | at most 600 ps | 550.0 ps at the slow corner, at a tile's flop, flat | checks |
@@ -63,10 +63,11 @@ the clock-gating and SLVT shares. Each has a self-test in which it fails on a ba
 
 ## Open
 
-- Setup at the top is met with +0.4 ps on the band's word-slot path
-  (`u_band.u_result.mask[24]` to `word_slot[0]`), and hold with +4.7 ps on a cluster-lane
-  input. The top's ECO stage had taken its 5 ps margin in the wrong unit and so treated only
-  failing endpoints; that is fixed at the head of main, after top-13 (runs/top-route).
+- Margins are thin: setup +5.3 ps on the band's word-slot path (`u_band.u_result.mask[24]`
+  to `word_slot[2]`) and hold +4.7 ps on a cluster-lane input (top-14). The top's ECO stage
+  had taken its 5 ps margin in the wrong unit until top-14 (runs/top-route).
+- The own checks on top-14 repeated flat timing, the clock tree, the top's scan shift, gating
+  and SLVT; the other checks stand from top-13, which differs by three threshold swaps.
 - In scan shift the top times the tiles through their functional view, which is up to 24.5 ps
   optimistic on scan-input paths that have more than 5.3 ns of slack; flat timing checks that
   mode in full (runs/tile-model).
