@@ -7,7 +7,9 @@ tile ``mjv_tile`` stand in a 4 x 4 array above a band of top-level logic along t
 every pin except ``clk`` lies beside that band. What the ports carry, cycle by cycle, is given in
 "Interface of the jet-veto matcher". Each figure below names the run that gave it, as listed in
 "Runs". Run top-14 is the top's signed-off layout, top-13 with three threshold swaps more in its
-ECO, and tile-7 the tile's (the layout of tile-6). Figures named top-13 hold for top-14.
+ECO, and tile-7 the tile's (the layout of tile-6). Figures named top-13 hold for top-14. Release
+1.0 (commit 47f6d1d) is the clean rebuild of these two layouts, unchanged, as runs tile-8c and
+top-15c, which passed sign-off under the release bars and every own check.
 
 Outline and views
 -----------------
@@ -309,8 +311,8 @@ Open items
 
 - Setup at the top is met by +5.3 ps (top-14) on the band's word-slot path, and hold by +4.7 ps
   on a cluster-lane input.
-- The macro is signed off at both levels and flat timing passes, but the one uninterrupted
-  rebuild from a clean checkout that makes it final has not been run on this state.
+- In scan shift the top times the tiles through their functional Liberty view, up to 24.5 ps
+  optimistic on scan-input paths with more than 5.3 ns of slack; flat timing covers that mode.
 - The Liberty view holds one delay an arc, so hold at the APB outputs needs its own run with
   the view's arcs early at 0.30 (see Timing view). A separate view for early paths would remove
   that run.

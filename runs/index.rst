@@ -17,6 +17,7 @@ tile-5    tile      ECO, whole sign-off run            +12.3       0.0         +
 tile-6    tile      same database, whole sign-off run  +12.3       0.0         +6.5        0           0      3,359          tile-signoff
 tile-6c   tile      clean checkout, whole sign-off     +12.3       0.0         +6.5        0           0      3,359          tile-signoff
 tile-7    tile      same database, sign-off with goal  +12.3       0.0         +6.5        0           0      3,359          tile-signoff
+tile-8c   tile      clean checkout, release sign-off   +12.3       0.0         +6.5        0           0      3,359          release
 top-1     top       global route                       -1905       -39,800     --          0           --     87,588         top-placement
 top-2     top       detailed placement                 -122.9      -1,578      --          --          --     87,565         top-placement
 top-3     top       global route                       -67.1       -250.2      --          0           --     87,405         top-placement
@@ -31,12 +32,15 @@ top-11    top       buffer ECO, whole sign-off run     +6.7        0.0         +
 top-12    top       new tile view, ECO, flat timing    +1.8        0.0         +4.4        0           0      88,442         top-route
 top-13    top       view fixed, ECO, whole sign-off    +0.4        0.0         +4.7        0           0      88,443         top-route
 top-14    top       ECO at its margin, whole sign-off  +5.3        0.0         +4.7        0           0      88,443         top-route
+top-15c   top       clean checkout, release sign-off   +5.3        0.0         +4.7        0           0      88,443         release
 ========  ========  =================================  ==========  ==========  ==========  ==========  =====  =============  ==========================
 
 The DRC column counts router violations until top-8 and the sign-off deck's judged markers
 from top-9. top-10's slack and hold are the flow's own figures on its extraction; top-11's
 are sign-off's, as are top-13's and top-14's; top-12's are the flow's own. top-14 is the layout
-that gives SIGNOFF PASS at the top with flat timing passing; top-13 passed every own check. The tile's timing
+that gives SIGNOFF PASS at the top with flat timing passing; top-13 passed every own check.
+tile-8c and top-15c are release 1.0: one clean ``make signoff`` that rebuilt tile-7 and top-14
+unchanged and passed both release sign-off runs and every own check (release). The tile's timing
 view against flat timing is recorded in tile-model.
 The own checks on the final layout are recorded in own-checks. The sizing choice is recorded in sizing. Hold before the clock tree (tile-1) is on scan inputs
 and was left for repair after the tree.

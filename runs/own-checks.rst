@@ -40,7 +40,9 @@ top-14 is top-13 with two more threshold swaps in its ECO. On it flat timing pas
 +5.3 ps (func, SS, ``u_band.u_result.mask[24]`` to ``word_slot[2]``), the tile edge at +8.6 ps
 and hold at +7.2 ps; the clock tree passes with the same figures as top-13, and so do the top's
 scan shift, gating and SLVT. Reset, the tile's scan shift, power and the combined drop were not
-run again on it.
+run again on it. The release run (top-15c and tile-8c, the layouts of top-14 and tile-7 rebuilt
+from a clean checkout) ran all nine checks on them: all passed, with the figures of the table
+above and of top-14 (release).
 
 Flat timing (top-11)
 --------------------

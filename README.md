@@ -10,18 +10,18 @@ levels: sixteen copies of one hardened tile (`mjv_tile`, one 22.5-degree sector 
 
 ![The routed top: 16 tiles above the band](doc/images/mjv_top_final.png)
 
-The picture shows the routed top of run top-11 in runs/ (top-13 has the same floorplan): the
+The picture (`make pictures`) shows the routed top of release 1.0, run top-15c in runs/: the
 tiles in light blue, the band's logic cells in blue, its flops in orange and the clock tree's
 buffers in red. runs/images/mjv_tile_final.png shows the routed tile.
 
-**Both levels give SIGNOFF PASS, and every own check passes.** The tile passes (tile-7: 28
-checks, with the outline goal), and so does the top, rebuilt on the corrected tile view
-(top-13, and top-14 with its ECO at the intended margin: 29 checks passed; frozen, antenna,
-rebuilt, faults and record not applicable). Flat timing through both levels now passes too
-(top-14: setup +5.3 ps, hold +7.2 ps), so `signoff/pending` is empty. The design is not yet signed off in the project's sense: that
-takes one uninterrupted `make signoff` from a clean checkout that exits 0, and the last clean
-rebuild (of top-11, in three parts) predates the fixes of top-13. Figures below name the run
-in runs/ that gave them.
+**Release 1.0 is signed off.** One uninterrupted `make -j 3 signoff
+SIGNOFF_FLAGS=--release` from a fresh clone of commit 47f6d1d, with an empty build folder and
+an empty `HOME`, rebuilt both levels in 3 hours 15 minutes and exited 0: SIGNOFF PASS for the
+tile (tile-8c, 28 checks, with the outline goal) and for the top (top-15c, 30 checks; frozen,
+antenna, rebuilt and faults not applicable), both under the release bars, and all nine own
+checks passed, flat timing through both levels among them. The rebuilt layouts are those of
+tile-7 and top-14 (same netlists and DEF). `signoff/pending` is empty. runs/release.rst records
+the run; figures below name the run in runs/ that gave them.
 
 What changed since top-11: the tile's Liberty view was 69 ps optimistic against flat timing
 on a configuration input into tile 15 (an ideal input slew and no OCV derates in the tool's
@@ -35,8 +35,8 @@ band.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, WNS >= 0 | tile +12.3 ps and top +5.3 ps by sign-off; +5.3 ps timed flat across both levels (tile edge +8.6 ps) | tile-7, top-14, checks |
-| hold at the fast corner | met | tile +6.5 ps and top +4.7 ps by sign-off; +7.2 ps flat, inside a tile | tile-7, top-14, checks |
+| compute clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, WNS >= 0 | tile +12.3 ps and top +5.3 ps by sign-off; +5.3 ps timed flat across both levels (tile edge +8.6 ps) | tile-8c, top-15c, checks |
+| hold at the fast corner | met | tile +6.5 ps and top +4.7 ps by sign-off; +7.2 ps flat, inside a tile | tile-8c, top-15c, checks |
 | latency, first cycle to last word | at most 80 cycles | 71 (bench, workload) | bench |
 | crossing interval | 25 cycles | 25 (bench, workload) | bench |
 | clock insertion delay to every flop | at most 600 ps | 550.0 ps at the slow corner, at a tile's flop, flat | checks |
@@ -44,16 +44,16 @@ band.
 | flops behind clock gates | at least 92% | 97.7% of 57,465 flops (tile 98.0%, band 92.3%) | checks |
 | idle and partial-load power | at most 15% and 45% of full load | idle 8.24 mW (4.5%) and partial load 41.99 mW (22.9%) of 183.28 mW at full load, typical corner, over 1,000 cycles of each bench run; full load 149.15 mW at SS and 241.51 mW at FF | checks |
 | SLVT share of cells | at most 25% | 0.3% of 406,723 cells | checks |
-| tile utilization | 60% at start | 60.6% placed with taps, 67.6% routed; die 72.900 x 72.900 um (goal at most 5,315 um2) | tile-2, tile-7 |
-| top outline | goal at most 128,200 um2 | 342.144 x 374.490 um, 128,130 um2 | top-13 |
+| tile utilization | 60% at start | 60.6% placed with taps, 67.6% routed; die 72.900 x 72.900 um (goal at most 5,315 um2) | tile-2, tile-8c |
+| top outline | goal at most 128,200 um2 | 342.144 x 374.490 um, 128,130 um2 | top-15c |
 | channels between tiles | at most 12 um | 10.04 um between columns, 10.26 um between rows | top-4 |
-| routing layers | tile M1-M5, top M1-M7, M8-M9 supply | by sign-off at both levels | tile-7, top-13 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20% and top 1.02% by sign-off; both together VDD 1.19%, VSS 1.22% | tile-7, top-13, checks |
-| global-route overflow | none | tile 0, top 0 | tile-3, top-13 |
+| routing layers | tile M1-M5, top M1-M7, M8-M9 supply | by sign-off at both levels | tile-8c, top-15c |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20% and top 1.02% by sign-off; both together VDD 1.19%, VSS 1.22% | tile-8c, top-15c, checks |
+| global-route overflow | none | tile 0, top 0 | tile-3, top-15c |
 | cells | about 415,000 placed | 406,723 placed, filler aside (16 x 23,886 in the tile, 24,547 in the band) | checks |
 
-The figures marked "checks" come from the project's own scripts (`make checks`, run on the
-final netlists and the sign-off runs of both levels), which cover what `signoff` does not
+The figures marked "checks" come from the project's own scripts (`make checks`, run in the
+release run on the final netlists and the sign-off runs of both levels), which cover what `signoff` does not
 measure: flat timing through both levels at the slow and fast corners in both modes, clock
 insertion and skew at every flop, standard-cell power at the typical corner over the bench's
 idle, partial-load and workload runs, the static drop of both levels together, a four-state
@@ -61,20 +61,33 @@ reset simulation, a scan shift through all 17 chains of the top and the four of 
 the clock-gating and SLVT shares. Each has a self-test in which it fails on a bad input
 (`make checks-selftest`). The clock-path slew check does not apply: no SDC limits clock slew.
 
+## Release 1.0
+
+| item | |
+|---|---|
+| version | 1.0 |
+| commit | 47f6d1d ("Record top-14: the top ECO at its 5 ps margin gives SIGNOFF PASS with setup +5.3 ps") |
+| signed off | `mjv_tile` (tile-8c, 28 checks) and `mjv_top` (top-15c, 30 checks), SIGNOFF PASS under `--release`, in one clean `make -j 3 signoff SIGNOFF_FLAGS=--release` that took 3 h 15 min and exited 0 |
+| own checks | all nine passed in that run; `make checks-selftest` on the same build, 10 passed |
+| record | runs/signoff.csv, written by `signoff run --record` at each level on the same build (unchanged: the figures equal tile-7's and top-14's) |
+| hand-off views | `make views` on the same build: build/views (GDS, LEF, Liberty at SS, TT and FF, netlists and SPEF of both levels, SDC of both modes); doc/integration.rst says how to use them |
+| open | the list below |
+
+runs/release.rst records the run, its times and its verdicts.
+
 ## Open
 
 - Margins are thin: setup +5.3 ps on the band's word-slot path (`u_band.u_result.mask[24]`
-  to `word_slot[2]`) and hold +4.7 ps on a cluster-lane input (top-14). The top's ECO stage
-  had taken its 5 ps margin in the wrong unit until top-14 (runs/top-route).
-- The own checks on top-14 repeated flat timing, the clock tree, the top's scan shift, gating
-  and SLVT; the other checks stand from top-13, which differs by three threshold swaps.
+  to `word_slot[2]`) and hold +4.7 ps on a cluster-lane input (top-15c, as top-14).
 - In scan shift the top times the tiles through their functional view, which is up to 24.5 ps
   optimistic on scan-input paths that have more than 5.3 ns of slack; flat timing checks that
-  mode in full (runs/tile-model).
+  mode in full and passes (runs/tile-model). A tile view with the worse of both modes' arcs
+  would close it; it is not written.
 - The top's own Liberty view, handed to integration, carries one arc per output for early and
-  late paths; doc/integration.rst gives the early derate that integration must apply.
-- One uninterrupted `make signoff` from a clean checkout, with `make checks-selftest` in the
-  same session, has not been run on these fixes.
+  late paths; doc/integration.rst gives the early derate that integration must apply (0.90,
+  and 0.30 at the APB outputs).
+- DRC at sign-off runs on a sample of windows at the top, the kit has no LVS deck with
+  devices and no antenna rules (doc/integration.rst, open items).
 
 ## Tools
 
@@ -103,9 +116,9 @@ one after another.
 
 rebuilds both levels from the committed files to their GDS and views, runs `signoff` whole
 on the tile and then the top, and the own checks (`make checks`), and logs each step and the
-wall time to `build/signoff-make.log`. Its last clean run rebuilt top-11, in three parts (95
-minutes, 24 minutes and 2 hours 8 minutes, runs/top-route), and ended with exit status 1 on
-the flat-timing miss that top-13 has since closed; it has not been run on the present state.
+wall time to `build/signoff-make.log`. `SIGNOFF_FLAGS=--release` applies the release bars;
+`--record` cannot go with them and is given in a run of its own. From a clean checkout of
+47f6d1d it took 3 hours 15 minutes and exited 0 (runs/release.rst).
 
     make views
 
