@@ -11,6 +11,8 @@ include flow/synth.mk
 include flow/tile.mk
 include flow/top.mk
 include flow/views.mk
+include flow/eco.mk
+include flow/formal.mk
 include flow/ci.mk
 
 .PHONY: clean-tile

@@ -6,6 +6,8 @@ cluster with the calorimeter jets and the tracks of the same crossing, and repor
 clusters that have no jet or track nearby. This page gives everything that can be seen at the
 ports of ``mjv_top`` and of the hardened tile ``mjv_tile``, and at the APB registers, fully
 enough to build a checking testbench from it. Cycle numbers count rising edges of ``clk``.
+It describes release 1.1, which differs from release 1.0 only in the register
+``CANDIDATE_COUNT`` (section Registers).
 
 Crossings and windows
 ---------------------
@@ -229,14 +231,33 @@ address      name                 bits    reset       access
 0x08C        ``DROP_CROSSINGS``   16      0           read, compute side
 0x090        ``COMMIT_WINDOW``    16      0           read, compute side
 0x094        ``WINDOW_COUNT``     16      0           read, compute side
+0x098        ``CANDIDATE_COUNT``  16      0           read, compute side, release 1.1
 ===========  ===================  ======  ==========  ====================================
 
 ``CTRL`` bit 0 is ``COMMIT`` and bit 1 is ``REALIGN``. Writing either bit as one starts a
 configuration transfer, which carries the image and, with ``REALIGN``, a realignment request.
 ``STATUS`` bit 0 is ``BUSY`` (a transfer is open) and bit 1 is ``CLK_RESET`` (the APB side
-sees the compute side in reset). The four counters saturate at 65,535 and are cleared only by
-``rst_n``. ``COMMIT_WINDOW`` is the number of the first window that uses the configuration
-that the compute side took last.
+sees the compute side in reset). The four counters at 0x080 to 0x08C saturate at 65,535. Every
+counter is cleared only by ``rst_n``. ``COMMIT_WINDOW`` is the number of the first window that
+uses the configuration that the compute side took last.
+
+``CANDIDATE_COUNT`` is added in release 1.1. It adds one in every ``clk`` cycle in which
+``res_valid`` is high and counts modulo 65,536, as ``WINDOW_COUNT`` does. The difference of two
+reads, modulo 65,536, is therefore the number of candidate words sent between them, as long as
+fewer than 65,536 were sent. Candidates beyond the eighth and the words of a crossing that
+realignment drops never appear on ``res_valid``, so they are not counted. Like the other
+counters it is kept through a ``presetn`` reset alone. A read goes through the same handshake
+as the counters at 0x080 to 0x094 and has the same error cases. A write completes with
+``apb_slverr``, as for every read-only register.
+
+As for every counter, the value read is the count at one ``clk`` edge between the end of the
+read's first access cycle and its completion. A word sent before the read's setup cycle is
+always included and a word sent after the read completes never is. A word sent while the read
+is open, for example in the cycle of its first access, may or may not be included, and the next
+read includes it.
+
+Release 1.0 does not have ``CANDIDATE_COUNT``. In release 1.0 the address 0x098 is not in the
+map, so every transfer to it completes with ``apb_slverr``, changes nothing and reads as zero.
 
 Configuration transfer
 ----------------------

@@ -111,6 +111,13 @@ that crossing. In every register group that is gated by a valid (ingress, broadc
 claim output), the valid flop loads every cycle and only the data bits are gated, so an absent
 beat never repeats the previous one.
 
+Each of the band's status counters (0x080 to 0x094) sits behind its own clock gate, which opens
+only in a cycle with the event that it counts, or in reset. Release 1.1 adds ``CANDIDATE_COUNT``
+(0x098) beside them. Its gate opens in every cycle in which ``res_valid`` is high, taken from the
+result lane's output register, and the counter then adds one, wrapping from 65,535 to 0 as
+``WINDOW_COUNT`` does. It is read as the seventh counter, over the same handshake to ``pclk``.
+Release 1.0 has only the first six counters and does not decode 0x098.
+
 Units of the tile
 -----------------
 
@@ -520,6 +527,13 @@ markers         early, late and missing markers, one realignment, and commits wh
 sleep           a sleeping tile's first cluster in every cycle of a window, commits while tiles
                 sleep, and a threshold commit between two occupied crossings
 ==============  ================================================================================
+
+At eight words a window ``CANDIDATE_COUNT`` passes 65,535 only after 204,800 cycles, far longer
+than a testbench run, so its wrap is proved rather than simulated. ``make eco1-proof`` runs
+SymbiYosys on release 1.1's status module and proves by k-induction that the count adds exactly
+one in each cycle with ``res_valid`` high, wraps from 65,535 to 0, holds in every other cycle and
+is cleared by the compute reset. ``make eco1-proof-selftest`` shows the proof failing on three
+faulty copies of the module (run record "Formal proof of the candidate-word counter").
 
 Sign-off runs the installed ``signoff`` command on the tile and on the top. It checks the
 testbench on the RTL and the netlists, coverage, mutants, equivalence, clock-domain crossings,

@@ -1,0 +1,500 @@
+# Functional ECO on release 1.0's routed and filled top: the candidate-word counter
+# The patch names every cell, net and connection that the change needs; this script applies it,
+# places the new cells in the band with every other cell held, stitches the new flops into a
+# scan chain, and routes the touched nets incrementally.
+
+source [file join [file dirname [info script]] .. top common.tcl]
+
+read_corner_libraries slow
+read_tile_library slow
+read_db $::env(ECO_START)
+apply_dont_use
+set_wire_parasitics
+set block [ord::get_db_block]
+set db [ord::get_db]
+file mkdir $::env(TOP_BUILD)/reports
+
+# Fillers
+# Every filler is taken out so that the legalizer sees the free sites, and each one goes back
+# under its own name unless a new cell now covers it.
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+puts "eco1: [llength $fillers] fillers taken out"
+
+set_routing_layers -signal M2-M7 -clock M6-M7
+global_route -start_incremental
+
+# Patch
+set created {}
+set touched [dict create]
+set flop_twin {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$}
+
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] $net
+  }
+}
+
+# Net of a port, from the buffer tree that it feeds: the one whose driver lies nearest the band's
+# status counters, so that a new load hangs off the local branch of a wide net such as scan_en
+proc port_net {name} {
+  set root [[$::block findBTerm $name] getNet]
+  set best $root
+  set best_distance 1e30
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUFx* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      lappend queue $output
+      lassign [$inst getLocation] x y
+      set distance [expr {hypot($x - $::anchor_x, $y - $::anchor_y)}]
+      if {$distance < $best_distance} {
+        set best $output
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# Names in the database escape their brackets; port names do not.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc patch_net {reference} {
+  lassign [split $reference :] kind name
+  set name [string range $reference [expr {[string length $kind] + 1}] end]
+  switch -- $kind {
+    net {
+      set net [$::block findNet [db_name $name]]
+    }
+    pin {
+      set slash [string last / $name]
+      set inst [$::block findInst [db_name [string range $name 0 [expr {$slash - 1}]]]]
+      if {$inst eq "NULL"} {
+        error "eco1: no instance for $reference"
+      }
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    }
+    port {
+      set net [port_net $name]
+    }
+    default {
+      error "eco1: unread reference $reference"
+    }
+  }
+  if {$net eq "NULL"} {
+    error "eco1: no net for $reference"
+  }
+  return $net
+}
+
+# The band's status counters: their centre anchors new cells and port branches
+set anchor_x 0
+set anchor_y 0
+set counted 0
+foreach inst [$block getInsts] {
+  if {[string match u_band.u_status.* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set anchor_x [expr {$anchor_x + $x}]
+    set anchor_y [expr {$anchor_y + $y}]
+    incr counted
+  }
+}
+set anchor_x [expr {$anchor_x / $counted}]
+set anchor_y [expr {$anchor_y / $counted}]
+
+set channel [open $::env(ECO_PATCH)]
+set lines [split [read $channel] \n]
+close $channel
+set clocks {}
+set registers {}
+foreach line $lines {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set fields [split $line " "]
+  switch -- [lindex $fields 0] {
+    register {
+      lassign $fields kind name master
+      if {[regexp $flop_twin $master -> drive flavour]} {
+        set master SDFHx${drive}_ASAP7_75t_$flavour
+        lappend registers [db_name $name]
+      }
+      set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
+      lappend created $inst
+    }
+    cell {
+      lassign $fields kind name master
+      lappend created [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
+    }
+    net {
+      odb::dbNet_create $block [db_name [lindex $fields 1]]
+    }
+    connect {
+      lassign $fields kind name pin reference
+      set net [patch_net $reference]
+      [[$block findInst [db_name $name]] findITerm $pin] connect $net
+      touch $net
+    }
+    endpoint {
+      lassign $fields kind name pin reference
+      set iterm [[$block findInst [db_name $name]] findITerm $pin]
+      touch [$iterm getNet]
+      $iterm disconnect
+      set net [patch_net $reference]
+      $iterm connect $net
+      touch $net
+    }
+    output {
+      # The port's own output buffer stays; its input moves to the new cone.
+      lassign $fields kind name reference
+      set driver [[[$block findBTerm $name] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUFx* [[[$driver getInst] getMaster] getName]]} {
+        error "eco1: output $name has no port buffer"
+      }
+      set iterm [[$driver getInst] findITerm A]
+      touch [$iterm getNet]
+      $iterm disconnect
+      set net [patch_net $reference]
+      $iterm connect $net
+      touch $net
+    }
+    clock {
+      lappend clocks [lrange $fields 1 end]
+    }
+    default {
+      error "eco1: unread patch line: $line"
+    }
+  }
+}
+puts "eco1: [llength $created] cells created from the patch"
+
+# Dead logic
+# A cell whose outputs no longer reach a load goes, and then the drivers of its inputs are looked
+# at in turn.
+proc driver_of {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+}
+set removed {}
+set removed_rows {}
+set candidates {}
+dict for {name net} $touched {
+  lappend candidates [driver_of $net]
+}
+while {[llength $candidates]} {
+  set name [lindex $candidates 0]
+  set candidates [lrange $candidates 1 end]
+  set inst [expr {$name eq "" ? "NULL" : [$block findInst $name]}]
+  if {$inst eq "NULL" || [lsearch -exact $created $inst] >= 0} continue
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [regexp {^(SDF|DFF|ICG|DHL|DLL|TAP)} [$master getName]]} continue
+  set live 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} {
+      set live 1
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set live 1
+      }
+    }
+  }
+  if {$live} continue
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  lappend removed [$inst getName]
+  lappend removed_rows [[$inst getBBox] yMin]
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    dict unset touched [$net getName]
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    } else {
+      touch $net
+      lappend candidates [driver_of $net]
+    }
+  }
+}
+puts "eco1: [llength $removed] dead cells removed"
+set channel [open $::env(TOP_BUILD)/reports/eco1_removed.txt w]
+puts $channel [join $removed \n]
+close $channel
+
+# Clock of the new counter
+# The new gate takes the clock branch of the window counter's gate, and its flops get a copy of
+# that gate's buffering (one buffer, then two leaf buffers), so that the new flops see the same
+# insertion delay as the counters that they are read beside.
+set template [$block findInst u_band.u_status.u_window_gate.u_icg]
+set template_root [[[$template findITerm GCLK] getNet] getITerms]
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set root_loads [clock_loads [[$template findITerm GCLK] getNet]]
+if {[llength $root_loads] != 1} {
+  error "eco1: the window gate drives [llength $root_loads] loads, not one root buffer"
+}
+set root_buffer [[lindex $root_loads 0] getInst]
+set leaf_buffers {}
+foreach iterm [clock_loads [[$root_buffer findITerm Y] getNet]] {
+  lappend leaf_buffers [$iterm getInst]
+}
+
+foreach clock $clocks {
+  lassign $clock name pin reference
+  set inst [$block findInst [db_name $name]]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gate $inst
+    set net [[$template findITerm CLK] getNet]
+    [$gate findITerm CLK] connect $net
+    touch $net
+  }
+}
+set gated [[$gate findITerm GCLK] getNet]
+set root_copy [odb::dbInst_create $block [$root_buffer getMaster] eco1_clkbuf_root]
+[$root_copy findITerm A] connect $gated
+set root_net [odb::dbNet_create $block eco1_clknet_root]
+[$root_copy findITerm Y] connect $root_net
+lappend created $root_copy
+set leaf_nets {}
+set index 0
+foreach leaf $leaf_buffers {
+  set copy [odb::dbInst_create $block [$leaf getMaster] eco1_clkbuf_leaf$index]
+  [$copy findITerm A] connect $root_net
+  set net [odb::dbNet_create $block eco1_clknet_leaf$index]
+  [$copy findITerm Y] connect $net
+  lappend leaf_nets $net
+  lappend created $copy
+  incr index
+}
+foreach net [concat [list $gated $root_net] $leaf_nets] {
+  $net setSigType CLOCK
+}
+
+# Scan
+# The new flops join the chain that holds the window counter, after its last bit there, in
+# nearest-neighbour order from it. Their scan enable is that of the counter's flops.
+set chains_in [open $::env(ECO_CHAINS_IN)]
+set chain_lines [split [read $chains_in] \n]
+close $chains_in
+set after ""
+foreach line $chain_lines {
+  if {[regexp {^(\d+) (\d+) (\S+)$} $line -> chain position name] && [string match {u_band.u_status.window_count*} $name]} {
+    set after_chain $chain
+    set after_position $position
+    set after $name
+  }
+}
+set next ""
+foreach line $chain_lines {
+  if {[regexp {^(\d+) (\d+) (\S+)$} $line -> chain position name] && $chain == $after_chain
+      && $position == $after_position + 1} {
+    set next $name
+  }
+}
+if {$after eq "" || $next eq ""} {
+  error "eco1: no place in a chain after the window counter"
+}
+set after_inst [$block findInst $after]
+set next_inst [$block findInst $next]
+set scan_enable [[$after_inst findITerm SE] getNet]
+puts "eco1: new flops go into chain $after_chain between $after and $next"
+
+# Placement
+# Each new cell starts at the mean place of the placed cells that share its signal nets, the
+# new flops at the window counter; the legalizer then moves only the new cells.
+foreach inst $created {
+  $inst setLocation $anchor_x $anchor_y
+}
+foreach name $registers {
+  [$block findInst $name] setLocation {*}[$after_inst getLocation]
+}
+$gate setLocation {*}[$template getLocation]
+$root_copy setLocation {*}[$root_buffer getLocation]
+set index 0
+foreach leaf $leaf_buffers {
+  [$block findInst eco1_clkbuf_leaf$index] setLocation {*}[$leaf getLocation]
+  incr index
+}
+set placed_new [dict create]
+foreach pass {1 2 3 4} {
+  foreach inst $created {
+    if {[lsearch -exact $registers [$inst getName]] >= 0 || [string match eco1_clk* [$inst getName]] || $inst eq $gate} {
+      dict set placed_new [$inst getName] 1
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 24} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        if {[$neighbour getPlacementStatus] in {PLACED FIRM LOCKED} || [dict exists $placed_new [$neighbour getName]]} {
+          lassign [$neighbour getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr count
+        }
+      }
+    }
+    if {$count} {
+      $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+      dict set placed_new [$inst getName] 1
+    }
+  }
+}
+
+# Flops of the new counter, in chain order, and their clock leaves by side
+set order {}
+set left $registers
+lassign [$after_inst getLocation] x y
+while {[llength $left]} {
+  set best ""
+  set best_distance 1e30
+  foreach name $left {
+    lassign [[$block findInst $name] getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  lappend order $best
+  set left [lsearch -all -inline -not -exact $left $best]
+  lassign [[$block findInst $best] getLocation] x y
+}
+
+foreach name $order {
+  set flop [$block findInst $name]
+  [$flop findITerm SE] connect $scan_enable
+}
+touch $scan_enable
+set scan_net [[$next_inst findITerm SI] getNet]
+[$next_inst findITerm SI] disconnect
+foreach name $order {
+  set flop [$block findInst $name]
+  [$flop findITerm SI] connect $scan_net
+  set scan_net [[$flop findITerm QN] getNet]
+}
+[$next_inst findITerm SI] connect $scan_net
+touch $scan_net
+
+foreach inst $created {
+  $inst setPlacementStatus PLACED
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $created $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Leaf clock buffers drive the half of the new flops on their side.
+set half [expr {[llength $order] / 2}]
+set by_x [lsort -command {apply {{a b} {
+  expr {[lindex [[$::block findInst $a] getLocation] 0] - [lindex [[$::block findInst $b] getLocation] 0]}
+}}} $registers]
+set index 0
+foreach name $by_x {
+  set net [lindex $leaf_nets [expr {$index < $half ? 0 : [llength $leaf_nets] - 1}]]
+  [[$block findInst $name] findITerm CLK] connect $net
+  incr index
+}
+global_connect
+
+# Chain list with the new flops
+set chains_out [open $::env(TOP_BUILD)/scan_chains.txt w]
+foreach line $chain_lines {
+  if {$line eq ""} continue
+  if {![regexp {^(\d+) (\d+) (\S+)$} $line -> chain position name]} {
+    puts $chains_out $line
+    continue
+  }
+  if {$chain == $after_chain && $position > $after_position} {
+    set position [expr {$position + [llength $order]}]
+  }
+  puts $chains_out "$chain $position $name"
+  if {$chain == $after_chain && $position == $after_position} {
+    set offset 1
+    foreach new $order {
+      puts $chains_out "$chain [expr {$after_position + $offset}] $new"
+      incr offset
+    }
+  }
+}
+close $chains_out
+
+# Incremental route of every net that gained, lost or moved a pin
+foreach inst $created {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+dict for {name net} $touched {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco1: [dict size $touched] nets to route"
+global_route -end_incremental
+detailed_route -output_drc $::env(TOP_BUILD)/reports/eco1_route_drc.rpt -verbose 1
+set channel [open $::env(TOP_BUILD)/reports/eco1_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+set antennas [check_antennas -report_file $::env(TOP_BUILD)/reports/eco1_route_antennas.rpt]
+puts "eco1: $violations router violations, $antennas antenna violations"
+if {$violations > 0} {
+  error "eco1: the incremental route left $violations violations"
+}
+
+# Fill
+# The fillers go back in a session of its own (refill.tcl), which reads these lists.
+set channel [open $::env(TOP_BUILD)/fillers.txt w]
+foreach filler $fillers {
+  puts $channel $filler
+}
+close $channel
+set channel [open $::env(TOP_BUILD)/reports/eco1_cells.txt w]
+foreach inst $created {
+  puts $channel [$inst getName]
+}
+close $channel
+set channel [open $::env(TOP_BUILD)/rows.txt w]
+puts $channel [lsort -integer -unique $removed_rows]
+close $channel
+
+write_checkpoint patch

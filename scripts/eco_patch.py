@@ -1,0 +1,370 @@
+#!/usr/bin/env python3
+"""Functional patch between two synthesized netlists of one top, for an ECO on its layout."""
+
+import argparse
+import hashlib
+import os
+import re
+import subprocess
+import sys
+
+from netlist import read_lef_macros, read_verilog
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
+BUFFER = re.compile(r"^BUFx")
+TIE = re.compile(r"^TIE(HI|LO)")
+
+
+def expand(bits):
+    """Bits of a connection, with part selects written out, most significant first."""
+    result = []
+    for bit in bits:
+        match = re.match(r"^(.*)\[(\d+):(\d+)\]$", bit)
+        if match:
+            name, high, low = match.group(1), int(match.group(2)), int(match.group(3))
+            step = -1 if high >= low else 1
+            result += [f"{name}[{index}]" for index in range(high, low + step, step)]
+        else:
+            result.append(bit)
+    return result
+
+
+def stem(master):
+    """A cell's logic function: its name without drive strength and threshold flavour."""
+    return re.sub(r"x(p)?\d+.*$", "", master)
+
+
+class Netlist:
+    """A flat netlist with a driver for every net, and the loads of every net."""
+
+    def __init__(self, path, macros, top):
+        module = read_verilog(path)[top]
+        self.ports = module.ports
+        self.instances = {inst.name: inst for inst in module.instances}
+        self.alias = {}
+        for left, right in module.assigns:
+            for target, source in zip(left, right):
+                self.alias[target] = source
+        self.driver = {}
+        self.loads = {}
+        for inst in module.instances:
+            pins = macros.get(inst.master, {}).get("pins")
+            if pins is None:
+                raise SystemExit(f"{path}: no LEF view of {inst.master} ({inst.name})")
+            inst.pins = {pin: expand(bits) for pin, bits in inst.pins.items()}
+            if any(len(bits) > 1 for bits in inst.pins.values()):
+                expanded = {}
+                for pin, bits in inst.pins.items():
+                    if len(bits) == 1 and pin in pins:
+                        expanded[pin] = bits
+                    else:
+                        for index, bit in enumerate(bits):
+                            expanded[f"{pin}[{len(bits) - 1 - index}]"] = [bit]
+                inst.pins = expanded
+            for pin, bits in inst.pins.items():
+                net = self.resolve(bits[0])
+                if pins.get(pin) == "output":
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads.setdefault(net, []).append((inst, pin))
+        self.hashes = {}
+
+    def resolve(self, net):
+        seen = set()
+        while net in self.alias and net not in seen:
+            seen.add(net)
+            net = self.alias[net]
+        return net
+
+    def port_bits(self, direction):
+        bits = []
+        for name, (kind, width) in self.ports.items():
+            if kind != direction:
+                continue
+            bits += [name] if width == 1 else [f"{name}[{index}]" for index in range(width)]
+        return bits
+
+    def leaf(self, net):
+        """What a cone stops at: a constant, a port, a register or gate output, a macro pin."""
+        net = self.resolve(net)
+        if net in ("1'b0", "1'h0", "0"):
+            return ("constant", "0")
+        if net in ("1'b1", "1'h1", "1"):
+            return ("constant", "1")
+        if net not in self.driver:
+            if net in self.ports or re.sub(r"\[\d+\]$", "", net) in self.ports:
+                return ("port", net)
+            raise SystemExit(f"net {net} has no driver")
+        inst, pin = self.driver[net]
+        if SEQUENTIAL.match(inst.master):
+            return ("register", inst.name, pin)
+        if TIE.match(inst.master):
+            return ("constant", "1" if inst.master.startswith("TIEHI") else "0")
+        if inst.master.startswith("mjv_") or not re.search(r"_ASAP7_", inst.master):
+            return ("macro", inst.name, pin)
+        return None
+
+    def structure(self, net):
+        """Hash of a net's cone over leaves; equal hashes mean equal functions."""
+        net = self.resolve(net)
+        if net in self.hashes:
+            return self.hashes[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.hashes:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                self.hashes[current] = hashlib.sha1(repr(leaf).encode()).hexdigest()
+                stack.pop()
+                continue
+            inst, pin = self.driver[current]
+            inputs = sorted((name, self.resolve(bits[0])) for name, bits in inst.pins.items()
+                            if (inst, name) != (inst, pin) and name != pin)
+            waiting = [source for _, source in inputs if source not in self.hashes]
+            if waiting:
+                stack += waiting
+                continue
+            if BUFFER.match(inst.master):
+                self.hashes[current] = self.hashes[inputs[0][1]]
+            else:
+                text = stem(inst.master) + "/" + pin + "(" + ",".join(
+                    f"{name}={self.hashes[source]}" for name, source in inputs) + ")"
+                self.hashes[current] = hashlib.sha1(text.encode()).hexdigest()
+            stack.pop()
+        return self.hashes[net]
+
+    def endpoints(self):
+        """Every input of a register, gate or macro, and every output port, with its net."""
+        points = {}
+        for inst in self.instances.values():
+            if not (SEQUENTIAL.match(inst.master) or inst.master.startswith("mjv_")):
+                continue
+            for pin, bits in inst.pins.items():
+                net = self.resolve(bits[0])
+                if self.driver.get(net) != (inst, pin):
+                    points[(inst.name, pin)] = net
+        for bit in self.port_bits("output"):
+            points[("port", bit)] = self.resolve(bit)
+        self.endpoint_nets = points
+        return points
+
+
+
+def identifier(text):
+    return re.sub(r"[^A-Za-z0-9_]", "_", text)
+
+
+def write_core(netlist, module, path, leaves, points, internal):
+    """The netlist's logic between registers as one combinational module, for a proof by Yosys."""
+    nets = {}
+
+    def wire(net):
+        net = netlist.resolve(net)
+        leaf = netlist.leaf(net)
+        if leaf is not None and leaf[0] != "constant":
+            return leaves[leaf]
+        if net not in nets:
+            nets[net] = f"{internal}{len(nets)}"
+        return nets[net]
+
+    body = []
+    for inst in netlist.instances.values():
+        if SEQUENTIAL.match(inst.master) or inst.master.startswith("mjv_"):
+            continue
+        connections = ", ".join(f".{pin}({wire(bits[0])})" for pin, bits in sorted(inst.pins.items()))
+        body.append(f"  {inst.master} {internal}cell{len(body)} ({connections});")
+    for point, name in points.items():
+        body.append(f"  assign {name} = {wire(netlist_point_net(netlist, point))};")
+    ports = [f"input {name}" for name in sorted(set(leaves.values()))]
+    ports += [f"output {name}" for name in points.values()]
+    declarations = [f"  wire {name};" for name in nets.values()]
+    with open(path, "w") as handle:
+        handle.write(f"module {module} (\n  " + ",\n  ".join(ports) + "\n);\n")
+        handle.write("\n".join(declarations + body) + "\nendmodule\n")
+
+
+def netlist_point_net(netlist, point):
+    return netlist.endpoint_nets[point]
+
+
+def changed_functions(released, patched, common, liberty, work):
+    """Endpoints whose function of registers and ports differs, by a proof for each."""
+    leaves = {}
+    for netlist in (released, patched):
+        for net in list(netlist.driver) + [bit for bit in netlist.port_bits("input")]:
+            leaf = netlist.leaf(net)
+            if leaf is not None and leaf[0] != "constant" and leaf not in leaves:
+                leaves[leaf] = f"leaf{len(leaves)}"
+    points = {point: f"point{index}" for index, point in enumerate(sorted(common))}
+    write_core(released, "gold", f"{work}/released_core.v", leaves, points, "r")
+    write_core(patched, "gate", f"{work}/patched_core.v", leaves, points, "p")
+    script = [f"read_liberty -ignore_miss_func {lib}" for lib in liberty]
+    script += [f"read_verilog {work}/released_core.v {work}/patched_core.v", "hierarchy -check",
+               "flatten", "opt_clean", "equiv_make gold gate equiv", "hierarchy -top equiv",
+               "equiv_simple", "equiv_status"]
+    with open(f"{work}/compare.ys", "w") as handle:
+        handle.write("\n".join(script) + "\n")
+    result = subprocess.run(["yosys", "-l", f"{work}/compare.log", "-q", "-s", f"{work}/compare.ys"],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"yosys failed on the comparison: see {work}/compare.log")
+    log = open(f"{work}/compare.log").read()
+    found = re.search(r"Found (\d+) \$equiv cells in equiv", log)
+    if not found or int(found.group(1)) < len(points):
+        raise SystemExit(f"the comparison paired fewer points than {len(points)}: see {work}/compare.log")
+    names = {name: point for point, name in points.items()}
+    unproven = set()
+    for line in log.splitlines():
+        match = re.match(r"\s*Unproven \$equiv \S+ \\(\S+)_gold \\(\S+)_gate", line)
+        if match:
+            if match.group(1) not in names:
+                raise SystemExit(f"unproven point that is no endpoint: {line}")
+            unproven.add(names[match.group(1)])
+    return unproven
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--released", required=True, help="synthesized netlist of the released top")
+    parser.add_argument("--patched", required=True, help="synthesized netlist of the patched top")
+    parser.add_argument("--layout", required=True, help="netlist of the released layout")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--top", default="mjv_top")
+    parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty of the cells, for their functions")
+    parser.add_argument("--work", required=True, help="folder for the comparison's files")
+    parser.add_argument("--patch", required=True, help="patch for the layout, written here")
+    parser.add_argument("--report", required=True, help="changed endpoints and patch size, written here")
+    args = parser.parse_args()
+
+    macros = {name: macro for name, macro in read_lef_macros(args.lef).items()}
+    for name in ("mjv_tile",):
+        macros.setdefault(name, {"pins": {}})
+    released = Netlist(args.released, macros, args.top)
+    patched = Netlist(args.patched, macros, args.top)
+    layout = read_verilog(args.layout)[args.top]
+    layout_nets = set()
+    for inst in layout.instances:
+        for bits in inst.pins.values():
+            layout_nets.update(bits)
+    layout_insts = {inst.name: inst for inst in layout.instances}
+
+    # Nets of the released synthesis that the layout still holds, by function
+    reusable = {}
+    for net in list(released.driver):
+        if net in layout_nets and released.leaf(net) is None:
+            reusable.setdefault(released.structure(net), net)
+
+    # Endpoints whose function changes, and registers or gates that are new or gone
+    old_points = released.endpoints()
+    new_points = patched.endpoints()
+    os.makedirs(args.work, exist_ok=True)
+    common = [point for point in new_points if point in old_points
+              and released.structure(old_points[point]) != patched.structure(new_points[point])]
+    unproven = changed_functions(released, patched, common, args.liberty, args.work)
+    changed = []
+    for point, net in sorted(new_points.items()):
+        if point not in old_points:
+            changed.append((point, net, "new"))
+        elif point in unproven:
+            changed.append((point, net, "changed"))
+    gone = sorted(point for point in old_points if point not in new_points)
+    new_registers = sorted(inst.name for inst in patched.instances.values()
+                           if SEQUENTIAL.match(inst.master) and inst.name not in released.instances)
+    gone_registers = sorted(name for name, inst in released.instances.items()
+                            if SEQUENTIAL.match(inst.master) and name not in patched.instances)
+    if gone_registers:
+        raise SystemExit(f"registers removed by the patch: {' '.join(gone_registers)}")
+
+    # Cones of the changed endpoints, copied from the patched netlist down to reusable nets
+    lines = []
+    built = {}
+    counter = [0]
+
+    def reference(net):
+        net = patched.resolve(net)
+        if net in built:
+            return built[net]
+        leaf = patched.leaf(net)
+        if leaf is not None:
+            kind = leaf[0]
+            if kind == "constant":
+                result = f"constant:{leaf[1]}"
+            elif kind == "port":
+                result = f"port:{leaf[1]}"
+            elif kind == "register":
+                if leaf[1] in new_registers:
+                    result = f"net:{args.prefix}{leaf[1]}.{leaf[2]}"
+                else:
+                    if leaf[1] not in layout_insts:
+                        raise SystemExit(f"register {leaf[1]} is not in the layout")
+                    result = f"pin:{leaf[1]}/{leaf[2]}"
+            else:
+                result = f"pin:{leaf[1]}/{leaf[2]}"
+            built[net] = result
+            return result
+        structure = patched.structure(net)
+        if structure in reusable:
+            result = f"net:{reusable[structure]}"
+            built[net] = result
+            return result
+        inst, pin = patched.driver[net]
+        if BUFFER.match(inst.master):
+            source = [bits[0] for name, bits in inst.pins.items() if name != pin][0]
+            result = reference(source)
+            built[net] = result
+            return result
+        counter[0] += 1
+        cell = f"{args.prefix}cell{counter[0]}"
+        output = f"{args.prefix}net{counter[0]}"
+        built[net] = f"net:{output}"
+        lines.append(f"cell {cell} {inst.master}")
+        lines.append(f"net {output}")
+        lines.append(f"connect {cell} {pin} net:{output}")
+        for name, bits in sorted(inst.pins.items()):
+            if name != pin:
+                lines.append(f"connect {cell} {name} {reference(bits[0])}")
+        return built[net]
+
+    # New registers and gates first, so that cones can reach their outputs
+    for name in new_registers:
+        inst = patched.instances[name]
+        lines.append(f"register {name} {inst.master}")
+        for pin, bits in inst.pins.items():
+            if patched.driver.get(patched.resolve(bits[0])) == (inst, pin):
+                lines.append(f"net {args.prefix}{name}.{pin}")
+                lines.append(f"connect {name} {pin} net:{args.prefix}{name}.{pin}")
+                built[patched.resolve(bits[0])] = f"net:{args.prefix}{name}.{pin}"
+
+    for (owner, pin), net, kind in changed:
+        if owner == "port":
+            lines.append(f"output {pin} {reference(net)}")
+        elif pin == "CLK" and owner in new_registers:
+            lines.append(f"clock {owner} {pin} {reference(net)}")
+        else:
+            lines.append(f"endpoint {owner} {pin} {reference(net)}")
+
+    with open(args.patch, "w") as handle:
+        handle.write(f"# Generated by scripts/eco_patch.py from {args.released} and {args.patched}\n")
+        handle.write("\n".join(lines) + "\n")
+
+    cells = sum(1 for line in lines if line.startswith("cell "))
+    with open(args.report, "w") as handle:
+        handle.write(f"changed_endpoints {len(changed)}\n")
+        handle.write(f"new_registers {len(new_registers)}\n")
+        handle.write(f"patch_cells {cells}\n")
+        handle.write(f"gone_endpoints {len(gone)}\n")
+        for (owner, pin), net, kind in changed:
+            handle.write(f"{kind} {owner} {pin}\n")
+        for owner, pin in gone:
+            handle.write(f"gone {owner} {pin}\n")
+    print(f"eco_patch: {len(changed)} endpoints change, {len(new_registers)} registers are new, "
+          f"{cells} cells to copy")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
