@@ -526,6 +526,14 @@ resets          each reset alone and both together, at the minimum length, from 
 markers         early, late and missing markers, one realignment, and commits while no window runs
 sleep           a sleeping tile's first cluster in every cycle of a window, commits while tiles
                 sleep, and a threshold commit between two occupied crossings
+handshake       a configuration commit followed by each kind of reset in each of 60 cycles after it,
+                then a full crossing
+sweep           odd differences in every slot, claims inside ``R2_VETO`` in each order, radius
+                and threshold edges in every tile, and ``DROP_CLUSTERS`` saturating at 65,535
+candidates      release 1.1 only: ``CANDIDATE_COUNT`` against the model at eight words a window,
+                reads that sample the count in a cycle with a word, ``presetn`` alone under an
+                open read, ``rst_n`` alone with reads during and just after it, writes to 0x098,
+                and each other counter read straight after 0x098
 ==============  ================================================================================
 
 At eight words a window ``CANDIDATE_COUNT`` passes 65,535 only after 204,800 cycles, far longer

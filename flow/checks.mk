@@ -1,6 +1,30 @@
 # The project's own checks: reset to known outputs, scan shift, clock-gating and SLVT shares
 
+# Level under check
+# release is release 1.0's top. Any other level is an ECO on it (make checks CHECK_LEVEL=eco1),
+# whose top build, synthesis, design description and sign-off run carry the level's name, and
+# whose results go to a folder of their own. An ECO's checks read its final files alone, with
+# none of the fallbacks below, since a stage before its final database is release 1.0's. The
+# tile is release 1.0's at every level.
+CHECK_LEVEL ?= release
+ifeq ($(CHECK_LEVEL),release)
 CHECKS := build/checks
+CHECK_TOP_BUILD := $(TOP_BUILD)
+CHECK_TOP_SYNTH := $(TOP_SYNTH)
+CHECK_DESIGN := designs/mjv_top.json
+CHECK_TOP_SIGNOFF := build/signoff/mjv_top
+else
+CHECKS := build/checks-$(CHECK_LEVEL)
+CHECK_TOP_BUILD := build/$(CHECK_LEVEL)
+CHECK_TOP_SYNTH := $(CHECK_TOP_BUILD)/synth
+CHECK_DESIGN := designs/mjv_top-$(CHECK_LEVEL).json
+CHECK_TOP_SIGNOFF := build/signoff/mjv_top-$(CHECK_LEVEL)
+ifeq ($(wildcard $(CHECK_DESIGN)),)
+$(error CHECK_LEVEL=$(CHECK_LEVEL) names no level: there is no $(CHECK_DESIGN))
+endif
+endif
+check_eco = $(filter-out release,$(CHECK_LEVEL))
+
 CHECK_THREADS := 4
 CHECK_KIT_MODELS := $(KIT)/verilog/stdcell
 CHECK_TIMEOUT := 900
@@ -16,10 +40,11 @@ CHECK_TILE_NETLIST ?= $(firstword $(wildcard $(TILE)/8_eco.v) $(wildcard $(TILE)
   $(lastword $(sort $(wildcard $(TILE)/4_[2-9]_*.v $(TILE)/[5-9]_*.v))))
 CHECK_TILE_CHAINS ?= $(TILE)/scan_chains.txt
 # The top's final netlist, else one written from its latest database, else its synthesis netlist
-CHECK_TOP_DB ?= $(firstword $(wildcard $(foreach stage,route groute cts place,$(TOP_BUILD)/$(stage).odb)))
-CHECK_TOP_NETLIST ?= $(or $(wildcard $(TOP_BUILD)/final.v),$(if $(CHECK_TOP_DB),$(CHECKS)/netlists/mjv_top.v),\
-  $(TOP_SYNTH)/1_synth.v)
-CHECK_TOP_CHAINS ?= $(TOP_BUILD)/scan_chains.txt
+CHECK_TOP_DB ?= $(if $(check_eco),,$(firstword $(wildcard $(foreach stage,route groute cts place,\
+  $(CHECK_TOP_BUILD)/$(stage).odb))))
+CHECK_TOP_NETLIST ?= $(if $(check_eco),$(CHECK_TOP_BUILD)/final.v,$(or $(wildcard $(CHECK_TOP_BUILD)/final.v),\
+  $(if $(CHECK_TOP_DB),$(CHECKS)/netlists/mjv_top.v),$(CHECK_TOP_SYNTH)/1_synth.v))
+CHECK_TOP_CHAINS ?= $(CHECK_TOP_BUILD)/scan_chains.txt
 CHECK_LEFS := $(KIT_CELL_LEFS) $(TOP_VIEWS)/mjv_tile.lef
 
 # Written again on every use, since it takes a second
@@ -36,7 +61,7 @@ SELFTEST_STEPS := $(patsubst check-%,selftest-%,$(CHECK_STEPS)) selftest-shares
 .PHONY: checks checks-selftest $(CHECK_STEPS) $(SELFTEST_STEPS)
 
 # Reset from unknown state
-RESET_X := python3 -B scripts/check_reset_x.py --design designs/mjv_top.json --kit-models $(CHECK_KIT_MODELS) \
+RESET_X := python3 -B scripts/check_reset_x.py --design $(CHECK_DESIGN) --kit-models $(CHECK_KIT_MODELS) \
   --timeout $(CHECK_TIMEOUT)
 
 check-reset-x:
@@ -59,17 +84,20 @@ check-scan-shift:
 # latest database that is not older than the chain list, since the later stages of an earlier run
 # hold no band chains.
 SCAN_TOP := $(CHECKS)/scan_shift_top
-SCAN_TOP_DB = $(firstword $(foreach stage,route groute cts place,$(shell test -f $(TOP_BUILD)/$(stage).odb -a \
-  ! $(TOP_BUILD)/$(stage).odb -ot $(CHECK_TOP_CHAINS) && echo $(TOP_BUILD)/$(stage).odb)))
-SCAN_TOP_NETLIST = $(or $(wildcard $(TOP_BUILD)/final.v),$(SCAN_TOP)/mjv_top.v)
+SCAN_TOP_DB = $(if $(check_eco),,$(firstword $(foreach stage,route groute cts place,$(shell test -f \
+  $(CHECK_TOP_BUILD)/$(stage).odb -a ! $(CHECK_TOP_BUILD)/$(stage).odb -ot $(CHECK_TOP_CHAINS) \
+  && echo $(CHECK_TOP_BUILD)/$(stage).odb))))
+SCAN_TOP_NETLIST = $(if $(check_eco),$(CHECK_TOP_BUILD)/final.v,$(or $(wildcard $(CHECK_TOP_BUILD)/final.v),\
+  $(SCAN_TOP)/mjv_top.v))
 SCAN_SHIFT_TOP = $(SCAN_SHIFT) --prune --threads $(CHECK_THREADS) --clocks clk pclk \
   --tie-high rst_n presetn --tile-netlist $(CHECK_TILE_NETLIST) --tile-chains $(CHECK_TILE_CHAINS) \
   --chains $(CHECK_TOP_CHAINS)
 
 define export_scan_top_netlist
-	$(if $(wildcard $(TOP_BUILD)/final.v),true,mkdir -p $(SCAN_TOP) && rm -f $(SCAN_TOP)/mjv_top.v && \
-	  test -n "$(SCAN_TOP_DB)" || { echo "check scan-shift: FAIL (cannot run: no database after the chains)"; \
-	  exit 1; }; CHECK_THREADS=$(CHECK_THREADS) CHECK_DB=$(SCAN_TOP_DB) \
+	$(if $(or $(check_eco),$(wildcard $(CHECK_TOP_BUILD)/final.v)),true,mkdir -p $(SCAN_TOP) && \
+	  rm -f $(SCAN_TOP)/mjv_top.v && test -n "$(SCAN_TOP_DB)" || \
+	  { echo "check scan-shift: FAIL (cannot run: no database after the chains)"; exit 1; }; \
+	  CHECK_THREADS=$(CHECK_THREADS) CHECK_DB=$(SCAN_TOP_DB) \
 	  CHECK_NETLIST=$(SCAN_TOP)/mjv_top.v openroad -no_init -no_splash -exit scripts/export_netlist.tcl \
 	  > $(SCAN_TOP)/mjv_top.v.log 2>&1 || { cat $(SCAN_TOP)/mjv_top.v.log; rm -f $(SCAN_TOP)/mjv_top.v; exit 1; })
 endef
@@ -142,8 +170,11 @@ SELFTEST_STEPS += $(patsubst check-%,selftest-%,$(FLAT_STEPS))
 FLAT := $(CHECKS)/flat
 FLAT_TIMEOUT := 1800
 FLAT_TILE_SIGNOFF ?= build/signoff/mjv_tile
-FLAT_TOP_SIGNOFF ?= build/signoff/mjv_top
-FLAT_TOP_DB ?= $(firstword $(wildcard $(foreach stage,final route cts place,$(TOP_BUILD)/$(stage).odb)))
+FLAT_TOP_SIGNOFF ?= $(CHECK_TOP_SIGNOFF)
+FLAT_TOP_DB ?= $(if $(check_eco),,$(firstword $(wildcard $(foreach stage,final route cts place,\
+  $(CHECK_TOP_BUILD)/$(stage).odb))))
+# Sessions of every level hold the same lock, since each takes several GB
+FLAT_LOCK := build/checks/flat/lock
 FLAT_SDC := func=constraints/mjv_top_func.sdc shift=constraints/mjv_top_shift.sdc
 FLAT_CHECK = python3 -B scripts/check_flat_timing.py $(1) --work $(2) --sdc $(3) \
   --top-netlist $(FLAT_TOP_SIGNOFF)/layout/final.v \
@@ -152,7 +183,7 @@ FLAT_CHECK = python3 -B scripts/check_flat_timing.py $(1) --work $(2) --sdc $(3)
   --tile-netlist $(FLAT_TILE_SIGNOFF)/layout/final.v \
   --tile-spef SS=$(FLAT_TILE_SIGNOFF)/parasitics/SS.spef FF=$(FLAT_TILE_SIGNOFF)/parasitics/FF.spef \
   --tile-report $(FLAT_TILE_SIGNOFF)/report.json --kit-lib $(KIT_LIB) --threads $(CHECK_THREADS) \
-  --timeout $(FLAT_TIMEOUT) --lock $(FLAT)/lock
+  --timeout $(FLAT_TIMEOUT) --lock $(FLAT_LOCK)
 
 check-flat-timing:
 	$(call FLAT_CHECK,timing,$(FLAT),$(FLAT_SDC))
@@ -214,20 +245,22 @@ CHECK_POWER_PARTIAL_MAX := 45
 CHECK_POWER_CYCLES := 1000
 CHECK_POWER_TIMEOUT := 3600
 CHECK_POWER_TILE_SPEF ?= $(CHECK_TILE_NETLIST:.v=.spef)
-CHECK_POWER_TOP_NETLIST ?= $(or $(wildcard $(TOP_BUILD)/final.v),$(TOP_SYNTH)/1_synth.v)
-CHECK_POWER_TOP_SPEF ?= $(if $(filter $(TOP_BUILD)/final.v,$(CHECK_POWER_TOP_NETLIST)),$(TOP_BUILD)/final.spef)
+CHECK_POWER_TOP_NETLIST ?= $(if $(check_eco),$(CHECK_TOP_BUILD)/final.v,$(or $(wildcard $(CHECK_TOP_BUILD)/final.v),\
+  $(CHECK_TOP_SYNTH)/1_synth.v))
+CHECK_POWER_TOP_SPEF ?= $(if $(filter $(CHECK_TOP_BUILD)/final.v,$(CHECK_POWER_TOP_NETLIST)),$(CHECK_TOP_BUILD)/final.spef)
 
 # Full load is also reported at the slow and fast corners, for sizing the chip's grid. These
 # figures are not judged.
 POWER_CORNER_LIBS = $(foreach corner,SS FF,$(addprefix $(corner)=,$(call kit_libs,$(KIT_VTS),$(corner))))
 POWER_CORNER_TILE_LIBS = SS=$(TOP_VIEWS)/mjv_tile_slow.lib FF=$(TOP_VIEWS)/mjv_tile_fast.lib
 
-POWER = python3 -B scripts/check_power.py --tile-spef $(CHECK_POWER_TILE_SPEF) --top-netlist $(CHECK_POWER_TOP_NETLIST) \
-  $(if $(CHECK_POWER_TOP_SPEF),--top-spef $(CHECK_POWER_TOP_SPEF)) --libs $(call kit_libs,$(KIT_VTS),TT) \
-  --tile-lib $(TOP_VIEWS)/mjv_tile_typical.lib --tech-lef $(KIT_TECH_LEF) --lefs $(KIT_CELL_LEFS) \
-  --tile-lef $(TOP_VIEWS)/mjv_tile.lef --cycles $(CHECK_POWER_CYCLES) --idle-limit $(CHECK_POWER_IDLE_MAX) \
-  --partial-limit $(CHECK_POWER_PARTIAL_MAX) --threads $(CHECK_THREADS) --timeout $(CHECK_POWER_TIMEOUT) \
-  --bench-dir $(CHECKS)/power/bench --corner-libs $(POWER_CORNER_LIBS) --corner-tile-libs $(POWER_CORNER_TILE_LIBS)
+POWER = python3 -B scripts/check_power.py --design $(CHECK_DESIGN) --tile-spef $(CHECK_POWER_TILE_SPEF) \
+  --top-netlist $(CHECK_POWER_TOP_NETLIST) $(if $(CHECK_POWER_TOP_SPEF),--top-spef $(CHECK_POWER_TOP_SPEF)) \
+  --libs $(call kit_libs,$(KIT_VTS),TT) --tile-lib $(TOP_VIEWS)/mjv_tile_typical.lib --tech-lef $(KIT_TECH_LEF) \
+  --lefs $(KIT_CELL_LEFS) --tile-lef $(TOP_VIEWS)/mjv_tile.lef --cycles $(CHECK_POWER_CYCLES) \
+  --idle-limit $(CHECK_POWER_IDLE_MAX) --partial-limit $(CHECK_POWER_PARTIAL_MAX) --threads $(CHECK_THREADS) \
+  --timeout $(CHECK_POWER_TIMEOUT) --bench-dir $(CHECKS)/power/bench --corner-libs $(POWER_CORNER_LIBS) \
+  --corner-tile-libs $(POWER_CORNER_TILE_LIBS)
 
 check-power:
 	$(POWER) --tile-netlist $(CHECK_TILE_NETLIST) --work $(CHECKS)/power/work --report $(CHECKS)/power/report.txt

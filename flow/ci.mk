@@ -1,13 +1,19 @@
-# Continuous integration: function at both levels, the tile through placement, early sign-off
+# Continuous integration: function at both levels and on the ECO's patched copy, the tile
+# through placement, early sign-off
 
 CI_OUT := build/ci
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-top-function ci-tile-function tile-ci ci-top-early
+CI_STEPS := ci-eco1-function ci-top-function ci-tile-function tile-ci ci-top-early
 
 .PHONY: ci $(CI_STEPS)
 
+# Release 1.0's top keeps its locked RTL and bench, so its coverage and mutants stand as run;
+# the patched copy gets every function check.
 ci-top-function:
-	signoff run signoff/mjv_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/mjv_top
+	signoff run signoff/mjv_top.toml --only lock,design,bench --out $(CI_OUT)/mjv_top
+
+ci-eco1-function: eco1-sources
+	signoff run signoff/mjv_top-eco1.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/mjv_top-eco1
 
 ci-tile-function:
 	signoff run signoff/mjv_tile.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/mjv_tile
@@ -17,10 +23,10 @@ ci-top-early:
 	$(MAKE) --no-print-directory top-early TILE_VIEW_SOURCE=4_4_detail_place TILE_VIEW_GDS=0
 
 # Every step runs, and the summary counts them
-# The top's function checks, mostly its mutants, run beside the other steps, which follow one
+# The ECO's function checks, mostly its mutants, run beside the other steps, which follow one
 # another since the top's early run reads the placed tile's views. Each step's output is kept
 # in its own log and shown when the step ends.
-CI_BESIDE := ci-top-function
+CI_BESIDE := ci-eco1-function
 CI_IN_TURN := $(filter-out $(CI_BESIDE),$(CI_STEPS))
 
 ci:

@@ -27,11 +27,14 @@ eco1-sources: $(ECO1_SOURCE_STAMP)
 ECO1_DESIGN := designs/mjv_top-eco1.json
 ECO1_SYNTH := $(ECO1)/synth
 ECO1_RTL := $(call design_files,$(ECO1_DESIGN))
-eco1_synth_key := $(call content_key,mjv_top $(ECO1_RTL) $(call stage_env,$(synth_settings)) $(eco1_source_key),\
-  $(ECO1_PATCHES) $(ECO1_COPIED) flow/synth/synth.tcl)
+ECO1_RTL_PATCH := eco/eco1/rtl.patch
+eco1_synth_key := $(call content_key,mjv_top $(ECO1_RTL) $(call stage_env,$(synth_settings)),\
+  $(ECO1_RTL_PATCH) $(wildcard rtl/*.sv) flow/synth/synth.tcl)
 ECO1_SYNTH_STAMP := $(ECO1_SYNTH)/stamps/synth.$(eco1_synth_key)
 
-$(ECO1_SYNTH_STAMP): $(ECO1_SOURCE_STAMP)
+# The key holds only the RTL and its patch, so that a change to the bench's patches leaves the
+# netlist and every layout stage after it as they are.
+$(ECO1_SYNTH_STAMP): | $(ECO1_SOURCE_STAMP)
 	rm -f $(ECO1_SYNTH)/stamps/synth.*
 	$(call synth_run,mjv_top,$(ECO1_RTL),,mjv_tile,$(ECO1_SYNTH)/1_synth.v,$(ECO1_SYNTH)/1_synth_cells.rpt,$(ECO1_SYNTH)/1_synth.log)
 	tail -n 8 $(ECO1_SYNTH)/1_synth_cells.rpt
@@ -51,7 +54,7 @@ eco1_patch_key := $(call content_key,$(eco1_synth_key) $(top_key_gds) $(ECO1_LIB
   scripts/eco_patch.py scripts/netlist.py)
 ECO1_PATCH_STAMP := $(ECO1_PATCH)/stamps/patch.$(eco1_patch_key)
 
-$(ECO1_PATCH_STAMP): $(ECO1_SYNTH_STAMP) $(call top_stamp,gds)
+$(ECO1_PATCH_STAMP): | $(ECO1_SYNTH_STAMP) $(call top_stamp,gds)
 	rm -rf $(ECO1_PATCH)
 	mkdir -p $(ECO1_PATCH)/stamps
 	python3 -B scripts/eco_patch.py --released $(TOP_SYNTH)/1_synth.v --patched $(ECO1_SYNTH)/1_synth.v \
@@ -66,8 +69,11 @@ $(ECO1_PATCH_STAMP): $(ECO1_SYNTH_STAMP) $(call top_stamp,gds)
 ECO1_STAGES := patch eco final gds
 ECO1_STAMPS := $(ECO1)/stamps
 ECO1_ENV = TOP_BUILD=$(ECO1) TOP_VIEWS=$(TOP_VIEWS) TOP_NETLIST=$(TOP_NETLIST) TOP_DONT_USE='$(TOP_DONT_USE)'
-eco1_vars_patch := TOP_FILL_CELLS
-eco1_files_patch := flow/eco1/patch.tcl flow/eco1/refill.tcl flow/top/common.tcl
+# Margins (percent) of repair_design on the patched nets at placement
+ECO_SLEW_MARGIN := 30
+ECO_CAP_MARGIN := 20
+eco1_vars_patch := TOP_FILL_CELLS ECO_SLEW_MARGIN ECO_CAP_MARGIN
+eco1_files_patch := flow/eco1/patch.tcl flow/eco1/refill.tcl flow/top/common.tcl constraints/mjv_top_flow.sdc
 eco1_vars_eco := $(top_vars_eco)
 eco1_files_eco := $(top_files_eco) $(top_common_files)
 eco1_vars_final := $(top_vars_final)
@@ -119,3 +125,11 @@ eco1-patch: $(ECO1_PATCH_STAMP)
 eco1-layout: $(call eco1_stamp,patch)
 eco1-final: $(call eco1_stamp,final)
 eco1-gds: $(call eco1_stamp,gds)
+
+# Exceptions of the ECO's [frozen] check, from what the patch stage removed, resized and added
+# to the clock tree. The file is committed, since signoff reads it from the configuration.
+.PHONY: eco1-frozen
+eco1-frozen: $(call eco1_stamp,patch)
+	python3 -B scripts/eco_frozen_except.py --removed $(ECO1)/reports/eco1_removed.txt \
+	  --moved $(ECO1)/reports/eco1_moved.txt --clock-tree $(ECO1)/reports/eco1_clock_tree.txt \
+	  --out signoff/mjv_top-eco1.frozen.toml

@@ -4,10 +4,10 @@ SIGNOFF_CORES := 4
 SIGNOFF_FLAGS :=
 SIGNOFF_LOG := build/signoff-make.log
 
-.PHONY: signoff signoff-steps signoff-tile signoff-top layout
+.PHONY: signoff signoff-steps signoff-tile signoff-top signoff-eco1 layout
 
-# Layout of both levels, down to the GDS and the tile's views
-layout: tile-views top-gds
+# Layout of both levels and of the ECO, down to the GDS and the tile's views
+layout: tile-views top-gds eco1-gds
 
 # The tile's run comes first: the top's check 'levels' reads it. The top's layout needs only
 # the tile's views, so under make -j it goes on beside the tile's run.
@@ -21,14 +21,23 @@ signoff-top: top-gds signoff-tile
 	  || { tail -n 40 build/signoff-top.log; exit 1; }
 	tail -n 1 build/signoff-top.log
 
-signoff-steps: signoff-tile signoff-top
+# Release 1.1 is the ECO on release 1.0's top; its run also reads the tile's.
+signoff-eco1: eco1-gds signoff-tile
+	signoff run signoff/mjv_top-eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-eco1.log 2>&1 \
+	  || { tail -n 40 build/signoff-eco1.log; exit 1; }
+	tail -n 1 build/signoff-eco1.log
 
-# The whole rebuild, with its wall time. Run it as make -j 3 signoff. The own checks run
-# after both sign-off runs whatever their verdicts, since they read their outputs.
+signoff-steps: signoff-tile signoff-top signoff-eco1
+
+# The whole rebuild, with its wall time. Run it as make -j 3 signoff. The own checks measure the
+# level that is handed off, the ECO, and run after the sign-off runs whatever their verdicts,
+# since they read their outputs. The proof of the new counter's wrap runs with them.
+SIGNOFF_CHECK_LEVEL := eco1
 signoff:
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	began=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory -k signoff-steps 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
-	$(MAKE) --no-print-directory checks 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_LEVEL=$(SIGNOFF_CHECK_LEVEL) 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+	$(MAKE) --no-print-directory eco1-proof eco1-proof-selftest 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - began )) s wall time, exit status $$status" | tee -a $(SIGNOFF_LOG); \
 	exit $$status

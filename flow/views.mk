@@ -1,12 +1,23 @@
 # Hand-off views of mjv_top: GDS, abstract, Liberty, netlists, parasitics and SDC by mode
 
+# Level whose top the views are written from, as for the own checks: release 1.0's top, or an
+# ECO on it (make views CHECK_LEVEL=eco1), whose build and sign-off run carry its name. The
+# tile's views are release 1.0's at every level.
+CHECK_LEVEL ?= release
+ifeq ($(CHECK_LEVEL),release)
 VIEWS_OUT := build/views
+VIEWS_SOURCE := $(TOP_BUILD)
+VIEWS_SIGNOFF := build/signoff/mjv_top
+else
+VIEWS_OUT := build/views-$(CHECK_LEVEL)
+VIEWS_SOURCE := build/$(CHECK_LEVEL)
+VIEWS_SIGNOFF := build/signoff/mjv_top-$(CHECK_LEVEL)
+endif
 VIEWS_WORK := $(VIEWS_OUT)/work
 VIEWS_THREADS := 4
 
 # Final files of both levels
 # The tile's Liberty is the one that the top was built and signed off with.
-VIEWS_SOURCE := $(TOP_BUILD)
 VIEWS_TILE := $(TILE_VIEWS)
 VIEWS_TILE_LIBS := $(TOP_VIEWS)
 VIEWS_CORNERS := slow typical fast
@@ -52,13 +63,15 @@ VIEWS_FILES := $(addprefix $(VIEWS_OUT)/,mjv_top.gds mjv_top.lef mjv_top.v mjv_t
 views: $(VIEWS_FILES)
 	@echo "views: $(words $(VIEWS_FILES)) files in $(VIEWS_OUT)"
 
+views_layout_goal = $(if $(filter release,$(CHECK_LEVEL)),make layout,make $(CHECK_LEVEL)-gds)
+views_goal = make views$(if $(filter release,$(CHECK_LEVEL)),, CHECK_LEVEL=$(CHECK_LEVEL))
 views-inputs:
 	@missing=0; for file in $(views_top_inputs) $(views_tile_inputs); do \
 	  if [ ! -f $$file ]; then echo "views: $$file is missing"; missing=1; fi; \
 	done; \
 	if [ $$missing = 1 ]; then \
 	  echo "views: the views are written from the final layout of both levels and build none of it;"; \
-	  echo "views: run the layout flow first (make layout), then make views"; exit 1; fi
+	  echo "views: run the layout flow first ($(views_layout_goal)), then $(views_goal)"; exit 1; fi
 
 # Copies: GDS with the tile's cells in it, netlists and parasitics
 # The top flow's stream stops on any cell without layout, so its GDS holds the tile's own. The
@@ -97,7 +110,7 @@ $(VIEWS_OUT)/mjv_top_%.sdc: $(VIEWS_SDC_DIR)/mjv_top_%.sdc $(foreach corner,$(VI
 	$(call views_session,views_sdc.tcl,sdc_$*,VIEWS_SDC=$< VIEWS_SDC_CORNER=$(VIEWS_SDC_CORNER) VIEWS_CORNERS='$(VIEWS_CORNERS)')
 
 # The timing view alone at the specification's port budgets, against the top's sign-off run
-VIEWS_SIGNOFF_TIMING := build/signoff/mjv_top/timing
+VIEWS_SIGNOFF_TIMING := $(VIEWS_SIGNOFF)/timing
 .PHONY: views-ports
 views-ports: $(VIEWS_FILES)
 	python3 -B scripts/top_model_ports.py --views $(VIEWS_OUT) --signoff $(VIEWS_SIGNOFF_TIMING) --work $(VIEWS_WORK)/ports

@@ -44,6 +44,18 @@ run again on it. The release run (top-15c and tile-8c, the layouts of top-14 and
 from a clean checkout) ran all nine checks on them: all passed, with the figures of the table
 above and of top-14 (release).
 
+The level that the checks measure is a setting. ``make checks`` (``CHECK_LEVEL=release``)
+measures release 1.0's top as above and writes to build/checks. ``make checks
+CHECK_LEVEL=eco1`` measures the ECO of release 1.1 instead: the final netlist, parasitics
+and chain list in build/eco1, the patched RTL and testbench that designs/mjv_top-eco1.json
+names (reset check and power), and the sign-off run of signoff/mjv_top-eco1.toml (flat
+timing, clock tree, combined drop), with results in build/checks-eco1. An ECO's checks read
+its final files only and fail when one is missing, since its earlier databases are release
+1.0's. The tile is release 1.0's at both levels. ``make checks-selftest``, ``make
+tile-model-terms``, ``make views`` and ``make views-ports`` take the same setting (views in
+build/views-eco1). After the change, ``make checks`` on the release build passed all nine
+with the figures of the table, line for line, in 58 minutes.
+
 Flat timing (top-11)
 --------------------
 

@@ -408,7 +408,9 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     try:
         # One flat session at a time, since each takes several GB
-        lock = open(arguments.lock or work / "lock", "w")
+        lock_path = Path(arguments.lock or work / "lock")
+        lock_path.parent.mkdir(parents=True, exist_ok=True)
+        lock = open(lock_path, "w")
         fcntl.flock(lock, fcntl.LOCK_EX)
         sessions, note, sdcs = run_sessions(arguments, work)
         if arguments.check == "timing":

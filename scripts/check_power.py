@@ -5,6 +5,7 @@ on the gate-level netlists, against the specification's idle and partial-load ra
 import argparse
 import concurrent.futures
 import hashlib
+import json
 import os
 import re
 import shutil
@@ -27,7 +28,6 @@ TILE_OUTPUTS = [("claim_valid", 1), ("cand_mask", 6), ("claim_r2", 17), ("claim_
                 ("word_data", 64)]
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
-BENCH_FILES = ["tb/mjv_model.sv", "tb/mjv_tb.sv"]
 
 # The kit's clock gate is a statetable cell, which read_liberty skips, so we model it here.
 # The enable is caught while the clock is low and released on its rising edge.
@@ -432,6 +432,7 @@ def write_report(path, args, totals, ratios, figures, windows, bench_runs, cells
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True, help="the design description, which names the testbench's files")
     parser.add_argument("--tile-netlist", required=True)
     parser.add_argument("--tile-spef", required=True)
     parser.add_argument("--top-netlist", required=True)
@@ -464,6 +465,14 @@ def main():
             give_up(f"{tool} is not installed")
     for path in [args.tile_netlist, args.tile_spef, args.top_netlist, args.tile_lib, args.tech_lef, args.tile_lef,
                  *args.libs, *args.lefs, *([args.top_spef] if args.top_spef else [])]:
+        if not os.path.isfile(path):
+            give_up(f"{path} is missing")
+    try:
+        with open(args.design) as handle:
+            bench_files = [os.path.join(ROOT, path) for path in json.load(handle)["bench"]["files"]]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        give_up(f"no testbench files in {args.design}: {error}")
+    for path in bench_files:
         if not os.path.isfile(path):
             give_up(f"{path} is missing")
     bench_runs = {load: load for load in RUNS}
@@ -510,7 +519,6 @@ def main():
                           for name, width in TILE_INPUTS + TILE_OUTPUTS for bit in range(width)}
     if set(tile_ports) != expected or len(tile_ports) != len(expected):
         give_up(f"{args.tile_netlist} does not have the ports that the replay drives and compares")
-    bench_files = [os.path.join(ROOT, path) for path in BENCH_FILES]
     # Verilator fails internally (V3Localize) when it traces the testbench's own variables, and a
     # file with tracing off hides what it instantiates, so the testbench's scope alone is left out.
     # Verilator fails internally (V3Localize) when it traces the testbench, and a file with tracing

@@ -2,7 +2,9 @@
 """Functional patch between two synthesized netlists of one top, for an ECO on its layout."""
 
 import argparse
+import gzip
 import hashlib
+import random
 import os
 import re
 import subprocess
@@ -12,6 +14,7 @@ from netlist import read_lef_macros, read_verilog
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
 BUFFER = re.compile(r"^BUFx")
+VECTORS = 8192
 TIE = re.compile(r"^TIE(HI|LO)")
 
 
@@ -158,7 +161,8 @@ def identifier(text):
 
 
 def write_core(netlist, module, path, leaves, points, internal):
-    """The netlist's logic between registers as one combinational module, for a proof by Yosys."""
+    """The netlist's logic between registers as one combinational module, for a proof by Yosys.
+    points maps each output's name to the net that it shows."""
     nets = {}
 
     def wire(net):
@@ -176,54 +180,141 @@ def write_core(netlist, module, path, leaves, points, internal):
             continue
         connections = ", ".join(f".{pin}({wire(bits[0])})" for pin, bits in sorted(inst.pins.items()))
         body.append(f"  {inst.master} {internal}cell{len(body)} ({connections});")
-    for point, name in points.items():
-        body.append(f"  assign {name} = {wire(netlist_point_net(netlist, point))};")
+    # Each output is a gate of its own, never an alias of a net inside the logic: Yosys pairs
+    # outputs by name and takes every pair as equal inside the cones of the others, so an alias
+    # would let one point's proof rest on another point that fails.
+    for name, net in points.items():
+        body.append(f"  assign {name} = ~{wire(net)};")
     ports = [f"input {name}" for name in sorted(set(leaves.values()))]
-    ports += [f"output {name}" for name in points.values()]
+    ports += [f"output {name}" for name in points]
     declarations = [f"  wire {name};" for name in nets.values()]
     with open(path, "w") as handle:
         handle.write(f"module {module} (\n  " + ",\n  ".join(ports) + "\n);\n")
         handle.write("\n".join(declarations + body) + "\nendmodule\n")
 
 
-def netlist_point_net(netlist, point):
-    return netlist.endpoint_nets[point]
-
-
-def changed_functions(released, patched, common, liberty, work):
-    """Endpoints whose function of registers and ports differs, by a proof for each."""
+def all_leaves(released, patched):
     leaves = {}
     for netlist in (released, patched):
         for net in list(netlist.driver) + [bit for bit in netlist.port_bits("input")]:
             leaf = netlist.leaf(net)
             if leaf is not None and leaf[0] != "constant" and leaf not in leaves:
                 leaves[leaf] = f"leaf{len(leaves)}"
-    points = {point: f"point{index}" for index, point in enumerate(sorted(common))}
-    write_core(released, "gold", f"{work}/released_core.v", leaves, points, "r")
-    write_core(patched, "gate", f"{work}/patched_core.v", leaves, points, "p")
+    return leaves
+
+
+def unequal(released, patched, pairs, liberty, work, label):
+    """Of the pairs (released net, patched net), those that Yosys cannot prove to be one function
+    of registers and ports. A net shows at most one output in each proof, since two outputs of one
+    net become aliases in Yosys and its report can name either."""
+    failed = set()
+    left = list(dict.fromkeys(pairs))
+    batch = 0
+    while left:
+        chosen, rest, old_seen, new_seen = [], [], set(), set()
+        for pair in left:
+            old, new = released.resolve(pair[0]), patched.resolve(pair[1])
+            if old in old_seen or new in new_seen:
+                rest.append(pair)
+            else:
+                chosen.append(pair)
+                old_seen.add(old)
+                new_seen.add(new)
+        failed |= prove_batch(released, patched, chosen, liberty, work, f"{label}{batch}")
+        left = rest
+        batch += 1
+    return failed
+
+
+def prove_batch(released, patched, pairs, liberty, work, label):
+    leaves = all_leaves(released, patched)
+    names = {f"point{index}": pair for index, pair in enumerate(pairs)}
+    write_core(released, "gold", f"{work}/{label}_released.v", leaves,
+               {name: pair[0] for name, pair in names.items()}, "r")
+    write_core(patched, "gate", f"{work}/{label}_patched.v", leaves,
+               {name: pair[1] for name, pair in names.items()}, "p")
     script = [f"read_liberty -ignore_miss_func {lib}" for lib in liberty]
-    script += [f"read_verilog {work}/released_core.v {work}/patched_core.v", "hierarchy -check",
+    script += [f"read_verilog {work}/{label}_released.v {work}/{label}_patched.v", "hierarchy -check",
                "flatten", "opt_clean", "equiv_make gold gate equiv", "hierarchy -top equiv",
                "equiv_simple", "equiv_status"]
-    with open(f"{work}/compare.ys", "w") as handle:
+    with open(f"{work}/{label}.ys", "w") as handle:
         handle.write("\n".join(script) + "\n")
-    result = subprocess.run(["yosys", "-l", f"{work}/compare.log", "-q", "-s", f"{work}/compare.ys"],
+    result = subprocess.run(["yosys", "-l", f"{work}/{label}.log", "-q", "-s", f"{work}/{label}.ys"],
                             capture_output=True, text=True)
     if result.returncode != 0:
-        raise SystemExit(f"yosys failed on the comparison: see {work}/compare.log")
-    log = open(f"{work}/compare.log").read()
+        raise SystemExit(f"yosys failed on the comparison: see {work}/{label}.log")
+    log = open(f"{work}/{label}.log").read()
     found = re.search(r"Found (\d+) \$equiv cells in equiv", log)
-    if not found or int(found.group(1)) < len(points):
-        raise SystemExit(f"the comparison paired fewer points than {len(points)}: see {work}/compare.log")
-    names = {name: point for point, name in points.items()}
-    unproven = set()
+    if not found or int(found.group(1)) != len(pairs):
+        raise SystemExit(f"the comparison did not pair its {len(pairs)} points one to one: see {work}/{label}.log")
+    failed = set()
     for line in log.splitlines():
-        match = re.match(r"\s*Unproven \$equiv \S+ \\(\S+)_gold \\(\S+)_gate", line)
-        if match:
-            if match.group(1) not in names:
-                raise SystemExit(f"unproven point that is no endpoint: {line}")
-            unproven.add(names[match.group(1)])
-    return unproven
+        if "Unproven $equiv" not in line:
+            continue
+        match = re.match(r"\s*Unproven \$equiv \S+ \\(point\d+)_gold \\(point\d+)_gate\s*$", line)
+        if not match or match.group(1) != match.group(2) or match.group(1) not in names:
+            raise SystemExit(f"unread line in the comparison's report: {line}")
+        failed.add(names[match.group(1)])
+    return failed
+
+
+def liberty_functions(paths, masters):
+    """Output functions of the cells in use, as Python expressions over their input pins."""
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell in masters:
+                    text = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    text = re.sub(r"\b1\b", "ONES", re.sub(r"\b0\b", "ZERO", text))
+                    functions[(cell, pin)] = compile(text, f"{cell}/{pin}", "eval")
+    return functions
+
+
+def signatures(netlist, functions, values, nets):
+    """Values of the nets under the leaves' random values, one bit per vector."""
+    result = {}
+    ones = (1 << VECTORS) - 1
+
+    def value(net):
+        net = netlist.resolve(net)
+        if net in result:
+            return result[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in result:
+                stack.pop()
+                continue
+            leaf = netlist.leaf(current)
+            if leaf is not None:
+                result[current] = (ones if leaf[1] == "1" else 0) if leaf[0] == "constant" else values[leaf]
+                stack.pop()
+                continue
+            inst, pin = netlist.driver[current]
+            inputs = {name: netlist.resolve(bits[0]) for name, bits in inst.pins.items() if name != pin}
+            waiting = [source for source in inputs.values() if source not in result]
+            if waiting:
+                stack += waiting
+                continue
+            scope = {name: result[source] for name, source in inputs.items()}
+            scope.update(ZERO=0, ONES=ones)
+            result[current] = eval(functions[(inst.master, pin)], {}, scope) & ones
+            stack.pop()
+        return result[net]
+
+    return {net: value(net) for net in nets}
 
 
 def main():
@@ -253,9 +344,11 @@ def main():
     layout_insts = {inst.name: inst for inst in layout.instances}
 
     # Nets of the released synthesis that the layout still holds, by function
+    # An output port's net lies behind the port's buffer in the layout, and is itself rewired.
+    outputs = set(released.port_bits("output"))
     reusable = {}
     for net in list(released.driver):
-        if net in layout_nets and released.leaf(net) is None:
+        if net in layout_nets and released.leaf(net) is None and net not in outputs:
             reusable.setdefault(released.structure(net), net)
 
     # Endpoints whose function changes, and registers or gates that are new or gone
@@ -264,7 +357,9 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     common = [point for point in new_points if point in old_points
               and released.structure(old_points[point]) != patched.structure(new_points[point])]
-    unproven = changed_functions(released, patched, common, args.liberty, args.work)
+    unproven = unequal(released, patched, [(old_points[point], new_points[point]) for point in common],
+                       args.liberty, args.work, "endpoints")
+    unproven = {point for point in common if (old_points[point], new_points[point]) in unproven}
     changed = []
     for point, net in sorted(new_points.items()):
         if point not in old_points:
@@ -278,6 +373,43 @@ def main():
                             if SEQUENTIAL.match(inst.master) and name not in patched.instances)
     if gone_registers:
         raise SystemExit(f"registers removed by the patch: {' '.join(gone_registers)}")
+
+    # Nets of the layout that carry a function that a changed cone needs, found by random
+    # simulation and then proved, so that the patch copies only logic that is new
+    cone = set()
+    stack = [net for _, net, _ in changed]
+    while stack:
+        net = patched.resolve(stack.pop())
+        if net in cone or patched.leaf(net) is not None:
+            continue
+        cone.add(net)
+        inst, pin = patched.driver[net]
+        stack += [bits[0] for name, bits in inst.pins.items() if name != pin]
+    masters = {inst.master for netlist in (released, patched) for inst in netlist.instances.values()}
+    functions = liberty_functions(args.liberty, masters)
+    generator = random.Random(1)
+    values = {leaf: generator.getrandbits(VECTORS) for leaf in all_leaves(released, patched)}
+    layout_candidates = [net for net in released.driver
+                         if net in layout_nets and released.leaf(net) is None and net not in outputs]
+    old_values = signatures(released, functions, values, layout_candidates)
+    new_values = signatures(patched, functions, values, sorted(cone))
+    by_value = {}
+    for net, value in old_values.items():
+        by_value.setdefault(value, []).append(net)
+    ones = (1 << VECTORS) - 1
+    pairs = []
+    for net in sorted(cone):
+        value = new_values[net]
+        if value in (0, ones) or patched.structure(net) in reusable:
+            continue
+        pairs += [(old, net) for old in by_value.get(value, [])[:3]]
+    failed = unequal(released, patched, pairs, args.liberty, args.work, "nets")
+    matched = {}
+    for old, net in pairs:
+        if (old, net) not in failed:
+            matched.setdefault(net, old)
+    print(f"eco_patch: {len(cone)} nets in the changed cones, {len(pairs)} candidate pairs, "
+          f"{len(matched)} nets found in the layout")
 
     # Cones of the changed endpoints, copied from the patched netlist down to reusable nets
     lines = []
@@ -304,6 +436,10 @@ def main():
                     result = f"pin:{leaf[1]}/{leaf[2]}"
             else:
                 result = f"pin:{leaf[1]}/{leaf[2]}"
+            built[net] = result
+            return result
+        if net in matched:
+            result = f"net:{matched[net]}"
             built[net] = result
             return result
         structure = patched.structure(net)

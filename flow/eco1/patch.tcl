@@ -293,6 +293,14 @@ foreach leaf $leaf_buffers {
 foreach net [concat [list $gated $root_net] $leaf_nets] {
   $net setSigType CLOCK
 }
+set channel [open $::env(TOP_BUILD)/reports/eco1_clock_tree.txt w]
+foreach inst [concat [list $gate $root_copy] [lrange $created end-[expr {[llength $leaf_buffers] - 1}] end]] {
+  puts $channel [$inst getName]
+}
+foreach name $registers {
+  puts $channel $name
+}
+close $channel
 
 # Scan
 # The new flops join the chain that holds the window counter, after its last bit there, in
@@ -370,6 +378,65 @@ foreach pass {1 2 3 4} {
   }
 }
 
+# Design rules on the patched nets
+# The copied cones come from synthesis without buffering, and some released nets now reach new
+# cells far away (res_valid's flop drove 150 um to the new gate's enable, 348 ps of slew). The
+# flow's repair_design fixes slew, capacitance and fanout against the flow's margins, and sees only
+# the nets that the patch touched: every other net is held. The margins allow for the placement
+# estimate, which read 5 slew misses where the first routed ECO had 180 on new cells.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+foreach inst $created {
+  $inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set names_before [dict create]
+foreach inst [$block getInsts] {
+  dict set names_before [$inst getName] 1
+}
+set masters_before [dict create]
+dict for {name net} $touched {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+}
+repair_design -match_cell_footprint -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+set repairs 0
+foreach inst [$block getInsts] {
+  if {![dict exists $names_before [$inst getName]]} {
+    lappend created $inst
+    incr repairs
+  }
+}
+# A resized released cell may have grown, so it is legalized with the new cells.
+set resized {}
+dict for {name master} $masters_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master && [lsearch -exact $created $inst] < 0} {
+    lappend created $inst
+    lappend resized $name
+  }
+}
+puts "eco1: released cells resized by repair_design: [llength $resized] ([join $resized { }])"
+set resized_places [dict create]
+foreach name $resized {
+  set inst [$block findInst $name]
+  dict set resized_places $name [list {*}[$inst getLocation] [$inst getOrient]]
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+puts "eco1: repair_design added $repairs cells"
+
 # Flops of the new counter, in chain order, and their clock leaves by side
 set order {}
 set left $registers
@@ -420,6 +487,14 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+set channel [open $::env(TOP_BUILD)/reports/eco1_moved.txt w]
+dict for {name place} $resized_places {
+  set inst [$block findInst $name]
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+    puts $channel $name
+  }
+}
+close $channel
 
 # Leaf clock buffers drive the half of the new flops on their side.
 set half [expr {[llength $order] / 2}]
