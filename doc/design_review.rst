@@ -137,3 +137,81 @@ about 342 x 372 um with 10 um channels, the band's area, the tile's pin count ag
 tracks, the M7 tracks over the array, the three-input 14-bit add in about 400 ps, the 1% and 2%
 split of the static drop, and the idle and partial-load power given the gating. The station rule
 was not checked against the reference thesis.
+
+Release 1.1 change
+------------------
+
+The plan for the candidate-word counter (``CANDIDATE_COUNT`` at 0x098, added by functional ECO on
+release 1.0's routed top) was read once against the requirements, the released project and the
+sign-off command's help. Each case below changed the plan before the ECO was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - With only the registers' cones copied, a read of 0x098 completes at once with
+       ``apb_slverr`` and zero data, because ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are
+       combinational from the address. The copied ``read_req`` cone still starts a counter read,
+       so ``read_done`` stays set and the next read of 0x080 returns the new counter.
+     - high
+     - Every register input and every output port of the patched and released synthesized tops
+       is compared by proof, and every endpoint whose function differs gets its cone (74
+       endpoints, the 18 APB outputs among them).
+     - ``candidates`` (each counter read straight after 0x098, and the faults
+       ``released_outputs`` and ``read_left_done``); ``equiv`` in the ECO's sign-off run
+   * - E2
+     - ``files.synth`` as the band alone has neither ``mjv_top``'s ports nor its ``u_band.``
+       register names, so ``equiv`` fails and ``gatesim`` has no top to simulate.
+     - high
+     - The patched ``mjv_top`` is synthesized by the released script with the tile as a black
+       box (``make eco1-synth``), and that netlist is ``files.synth``.
+     - ``equiv`` and ``gatesim`` in the ECO's sign-off run
+   * - E3
+     - ``[frozen]`` fails ``clock_tree`` on the added gate and flops and ``placement`` on every
+       removed cell, and new cells in a filled top displace fillers.
+     - high
+     - The start is release 1.0's filled final database. Fillers under new cells are removed
+       and the gaps refilled, and the ECO's own reports give every removed, moved and added
+       clock-tree cell to the exceptions (``make eco1-frozen``). Goals on cells added, removed,
+       resized and moved and on nets rerouted are set from the patch's size before sign-off.
+     - ``frozen`` and ``goals`` in the ECO's sign-off run
+   * - E4
+     - A simulated wrap past 65,535 needs 204,800 cycles at eight words a window, about 200
+       times the workload run, and the bench's eleven runs already take 17 of their 40 seconds.
+     - high
+     - The new checks share one new run and the existing runs' end-of-run reads, and the wrap
+       is proved on the patched counter module by k-induction.
+     - ``make eco1-proof`` and ``make eco1-proof-selftest``
+   * - E5
+     - A release run before the ECO has a row in runs/signoff.csv fails ``record``.
+     - medium
+     - ``signoff run --record`` on an ECO build is committed first, and the release run follows
+       at that commit.
+     - ``record`` in the clean release run
+   * - E6
+     - ``make checks`` reads release 1.0's paths, so it would measure 1.0 while the ECO is
+       signed off.
+     - medium
+     - The level under check is a setting (``CHECK_LEVEL=eco1``), with results in a folder of
+       its own, and ``make signoff`` checks the ECO.
+     - ``make checks CHECK_LEVEL=eco1``
+   * - E7
+     - Coverage and mutants in CI run on the released RTL, which no longer changes, and miss the
+       patched copy.
+     - medium
+     - CI runs every function check on the ECO's configuration with its patched copy, and lock,
+       design and bench on release 1.0's top.
+     - ``make ci``
+   * - E8
+     - The new gate drives 16 flops, and ``res_valid`` now reaches it from the result lane's
+       flop 150 um away (348 ps of slew against 320 in the first ECO build).
+     - medium
+     - The gate gets a copy of the window counter's two levels of clock buffers, and repair on
+       the patched nets buffers far loads and high-fanout cones against the flow's 200 ps.
+     - ``slack``, ``electrical`` and ``clocks`` in the ECO's sign-off run; own clock-tree check

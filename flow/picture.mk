@@ -20,3 +20,13 @@ pictures: build/picture/mjv_top_final.png
 
 $(eval $(call picture_rule,build/mjv_tile/8_eco.odb,build/picture/mjv_tile_final.png))
 pictures: build/picture/mjv_tile_final.png
+
+# The ECO in the band: its new cells in green, over the status counters and the APB registers
+ECO1_PICTURE_WINDOW := 30 0 170 26
+build/picture/mjv_top_eco1_band.png: $(ECO1)/final.odb $(ECO1)/reports/eco1_cells.txt flow/picture/boxes.tcl \
+  flow/picture/layout_image.py
+	mkdir -p $(dir $@)
+	PICTURE_ODB=$< PICTURE_HIGHLIGHT=$(ECO1)/reports/eco1_cells.txt PICTURE_BOXES=$@.boxes \
+	  openroad -no_init -no_splash -exit flow/picture/boxes.tcl > $@.log 2>&1
+	$(PYTHON_EXE) flow/picture/layout_image.py $@.boxes $@ 1400 '$(ECO1_PICTURE_WINDOW)'
+pictures: build/picture/mjv_top_eco1_band.png

@@ -32,3 +32,20 @@ mjv_top,setup_slack_ns,0.005346
 mjv_top,synth_cells,10885
 mjv_top,timed_endpoints,23369
 mjv_top,wire_length_um,984522
+mjv_top-eco1,bench_crossing_interval_cycles,25
+mjv_top-eco1,bench_latency_cycles,71
+mjv_top-eco1,bench_steady_from_ns,324
+mjv_top-eco1,bench_steady_to_ns,1388
+mjv_top-eco1,cell_area_um2,3041.37
+mjv_top-eco1,core_area_um2,126586
+mjv_top-eco1,die_area_um2,128130
+mjv_top-eco1,excepted_endpoints,2077
+mjv_top-eco1,exceptions,18
+mjv_top-eco1,hold_slack_ns,0.005053
+mjv_top-eco1,max_delays_ns,1
+mjv_top-eco1,period_ns,1
+mjv_top-eco1,power_mw,110.191
+mjv_top-eco1,setup_slack_ns,0.005286
+mjv_top-eco1,synth_cells,10964
+mjv_top-eco1,timed_endpoints,23435
+mjv_top-eco1,wire_length_um,989102

@@ -4,12 +4,24 @@ set block [ord::get_db_block]
 set channel [open $::env(PICTURE_BOXES) w]
 puts $channel "units [$block getDefUnits]"
 
+# Cells named in an optional list are drawn as the ECO's
+set highlight [dict create]
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+  set names [open $::env(PICTURE_HIGHLIGHT)]
+  foreach name [split [read $names] \n] {
+    dict set highlight $name 1
+  }
+  close $names
+}
+
 set die [$block getDieArea]
 puts $channel "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[dict exists $highlight [$inst getName]]} {
+    set kind eco
+  } elseif {[$master isBlock]} {
     set kind macro
   } elseif {[$master getType] ne "CORE"} {
     continue

@@ -8,6 +8,8 @@ import klayout.lay as lay
 boxes_file = sys.argv[1]
 picture = sys.argv[2]
 pixels = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+# Optional window in um, x0 y0 x1 y1, and its picture's width in pixels
+window = [float(value) for value in sys.argv[4].split()] if len(sys.argv) > 4 else None
 
 # Drawing order and colours
 styles = {
@@ -16,6 +18,7 @@ styles = {
     "logic": (2, "#7fa7d9", "#7fa7d9"),
     "flop": (3, "#d9822b", "#d9822b"),
     "clock": (4, "#c0392b", "#c0392b"),
+    "eco": (5, "#2e9e44", "#2e9e44"),
 }
 
 layout = db.Layout()
@@ -45,5 +48,10 @@ for kind, (number, fill, frame) in styles.items():
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-view.zoom_fit()
-view.save_image(picture, pixels, pixels)
+if window:
+    x0, y0, x1, y1 = window
+    view.zoom_box(db.DBox(x0, y0, x1, y1))
+    view.save_image(picture, pixels, max(1, int(pixels * (y1 - y0) / (x1 - x0))))
+else:
+    view.zoom_fit()
+    view.save_image(picture, pixels, pixels)
