@@ -11,6 +11,35 @@ ECO, and tile-7 the tile's (the layout of tile-6). Figures named top-13 hold for
 1.0 (commit 47f6d1d) is the clean rebuild of these two layouts, unchanged, as runs tile-8c and
 top-15c, which passed sign-off under the release bars and every own check.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``CANDIDATE_COUNT`` at 0x098 ("Interface of the jet-veto
+matcher", section Registers). It is built as an ECO on release 1.0's routed top (run eco1-1), so
+most of what integration holds stays as it was.
+
+======================================  =================================================================
+view or property                        release 1.1 against release 1.0
+======================================  =================================================================
+ports, pin shapes, pin order, outline   unchanged (sign-off's ``frozen`` check), so the LEF abstract is
+                                        the same
+the tile and its views                  unchanged
+GDS, DEF, netlist, parasitics           new: 495 cells added and 300 removed in the band, 1,539 nets
+                                        rerouted, every other cell in place
+top's Liberty view                      new: the APB outputs ``apb_rdata``, ``apb_ready`` and
+                                        ``apb_slverr`` are combinational from the address and their
+                                        cones changed, so their arcs must be taken from 1.1's view
+scan                                    chain 3 has 3,589 flops (16 more); the other 16 chains are as in
+                                        release 1.0
+register map                            0x098 reads ``CANDIDATE_COUNT``; in release 1.0 it completes with
+                                        ``apb_slverr``
+timing at sign-off                      setup +5.3 ps and hold +5.1 ps, as in release 1.0 (top-15c:
+                                        +5.3 and +4.7)
+======================================  =================================================================
+
+The tables below are release 1.0's where they name a run of it. ``make views CHECK_LEVEL=eco1``
+writes the release 1.1 set from the ECO's database into build/views-eco1.
+
 Outline and views
 -----------------
 

@@ -130,6 +130,9 @@ What was not run here
 ---------------------
 
 This run is on an incrementally built database, not on a clean checkout; the clean
-``make signoff`` with the release bars comes after this record. A second build of the ECO from
-a fresh clone, on release 1.0's top, is compared with this one in the section below once it
-ends.
+``make signoff`` with the release bars comes after this record.
+
+A second build of the ECO, from a fresh clone of 1cb568f in a build folder that held only release
+1.0's tile, top and synthesis, ran the ECO's stages from ``make eco1-synth`` to ``make eco1-gds``
+(patch stage 979 s at 8 threads) and gave a final netlist, DEF, chain list, patch and exception
+lists equal byte for byte to this build's.

@@ -33,6 +33,7 @@ top-12    top       new tile view, ECO, flat timing    +1.8        0.0         +
 top-13    top       view fixed, ECO, whole sign-off    +0.4        0.0         +4.7        0           0      88,443         top-route
 top-14    top       ECO at its margin, whole sign-off  +5.3        0.0         +4.7        0           0      88,443         top-route
 top-15c   top       clean checkout, release sign-off   +5.3        0.0         +4.7        0           0      88,443         release
+eco1-1    top ECO   ECO routed, whole sign-off run     +5.3        0.0         +5.1        0           0      88,467         eco1-layout
 ========  ========  =================================  ==========  ==========  ==========  ==========  =====  =============  ==========================
 
 The DRC column counts router violations until top-8 and the sign-off deck's judged markers
@@ -40,7 +41,10 @@ from top-9. top-10's slack and hold are the flow's own figures on its extraction
 are sign-off's, as are top-13's and top-14's; top-12's are the flow's own. top-14 is the layout
 that gives SIGNOFF PASS at the top with flat timing passing; top-13 passed every own check.
 tile-8c and top-15c are release 1.0: one clean ``make signoff`` that rebuilt tile-7 and top-14
-unchanged and passed both release sign-off runs and every own check (release). The tile's timing
+unchanged and passed both release sign-off runs and every own check (release). eco1-1 is release
+1.1's layout, the candidate-word counter added by functional ECO on top-15c's database, with
+sign-off's figures; the run wrote the ECO's record (eco1-layout, with the bench in eco1-bench and
+the counter's proof in eco1-proof). The tile's timing
 view against flat timing is recorded in tile-model.
 The own checks on the final layout are recorded in own-checks. The sizing choice is recorded in sizing. Hold before the clock tree (tile-1) is on scan inputs
 and was left for repair after the tree.

@@ -56,6 +56,39 @@ tile-model-terms``, ``make views`` and ``make views-ports`` take the same settin
 build/views-eco1). After the change, ``make checks`` on the release build passed all nine
 with the figures of the table, line for line, in 58 minutes.
 
+Release 1.1 (eco1-1)
+--------------------
+
+``make checks CHECK_LEVEL=eco1`` on the ECO's build of commit 1cb568f, with flat timing, the
+clock tree and the combined drop on the sign-off run eco1-1, steps one after another at four
+threads: all nine passed.
+
+=================  ======  ===================================================================
+check              result  figures
+=================  ======  ===================================================================
+reset-x            PASS    no control output unknown in 239 ``clk`` and 24 ``pclk`` samples,
+                           on the patched RTL and testbench
+scan-shift         PASS    tile: 4 chains of 855 to 856 flops (release 1.0's tile)
+scan-shift-top     PASS    17 chains: 3,589 flops in chain 3 (16 more), 3,568 to 3,573 in the
+                           other fifteen and 349 in chain 16, up to 3,789 shifts
+gating             PASS    97.7% of 57,481 flops (band 92.3% of 2,745)
+slvt               PASS    0.3% of 406,918 cells (band 0.7% of 24,742)
+flat-timing        PASS    setup +5.3 ps (func, SS, ``u_band.u_result.mask[24]`` to
+                           ``word_slot[2]``); tile edge setup +8.3 ps, band to tile 15; hold
+                           +7.2 ps (func, FF) inside a tile; tile edge hold +36.0 ps
+clock-tree         PASS    insertion 550.0 ps (limit 600), skew 67.2 ps at the fast corner
+                           (limit 100)
+ir-combined        PASS    VDD 1.19%, VSS 1.22% (limit 3%)
+power              PASS    idle 8.25 mW (4.5%), partial load 42.02 mW (22.9%), full load
+                           183.31 mW at the typical corner; full load 149.18 mW at SS and
+                           241.55 mW at FF
+=================  ======  ===================================================================
+
+Against release 1.0 the tile edge's setup moved from +8.6 to +8.3 ps, on a configuration
+input into tile 15, and the band's cells, flops and power grew by the counter. In shift mode the
+worst setup path is now the counter read from ``read_select`` to ``read_value`` (``pclk`` to
+``clk``), at +508.0 ps. The power check took 38 minutes and flat timing 16.
+
 Flat timing (top-11)
 --------------------
 

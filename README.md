@@ -23,13 +23,13 @@ checks passed, flat timing through both levels among them. The rebuilt layouts a
 tile-7 and top-14 (same netlists and DEF). `signoff/pending` is empty. runs/release.rst records
 the run; figures below name the run in runs/ that gave them.
 
-What changed since top-11: the tile's Liberty view was 69 ps optimistic against flat timing
-on a configuration input into tile 15 (an ideal input slew and no OCV derates in the tool's
-setup arcs) and about 28 ps slow on its outputs (the SDC's output load counted twice). The
-view is now written with derated setup and hold tables over data and clock slew, and the
-top takes its output arcs early at 0.88 (doc/spec.rst, "Timing model of the tile";
-runs/tile-model.rst). The top's own repair then closed the configuration broadcast in the
-band.
+**Release 1.1 is built and passes sign-off, but is not yet released.** It adds the read-only
+register `CANDIDATE_COUNT` at 0x098, the number of candidate words sent, as a functional ECO on
+release 1.0's routed top: the RTL and bench changes are patches in eco/eco1, which make applies
+to a copy, and `rtl/` and `tb/` stay as released. The ECO's layout (run eco1-1) gives SIGNOFF
+PASS with 31 checks, its `frozen` check and size goals among them, and its figures are recorded
+in runs/signoff.csv. The uninterrupted `make signoff` from a clean checkout under the release
+bars, which release 1.1 needs, has not been run yet (see Release 1.1 below).
 
 ## Targets and measured results
 
@@ -75,10 +75,26 @@ the clock-gating and SLVT shares. Each has a self-test in which it fails on a ba
 
 runs/release.rst records the run, its times and its verdicts.
 
+## Release 1.1
+
+| item | |
+|---|---|
+| version | 1.1, not yet released |
+| change | `CANDIDATE_COUNT` (0x098): adds one in every `clk` cycle with `res_valid` high, modulo 65,536, cleared by `rst_n` alone, read through the counter handshake; a write completes with `apb_slverr` (doc/interface.rst) |
+| how | functional ECO on release 1.0's final database (runs/eco1-layout.rst): 74 endpoints proved changed, 495 cells added and 300 removed in the band, 1,539 nets rerouted; tile, ports, pins and outline unchanged |
+| signed off | eco1-1: `signoff run signoff/mjv_top-eco1.toml --record` on the ECO's incremental build, SIGNOFF PASS, 31 checks (setup +5.3 ps, hold +5.1 ps); the ECO rebuilt from a fresh clone is equal byte for byte |
+| own checks | on the ECO's layout (`make checks CHECK_LEVEL=eco1`): see runs/own-checks.rst |
+| verification | the bench's new run `candidates` and 0x098 in every run's end-of-run reads (runs/eco1-bench.rst); seven planted faults, each caught; the counter's wrap proved by k-induction (`make eco1-proof`, runs/eco1-proof.rst) |
+| not done | the clean `make -j 3 signoff SIGNOFF_FLAGS=--release` at the commit that holds the record |
+
 ## Open
 
+- Release 1.1 waits for its clean release run: one uninterrupted `make -j 3 signoff
+  SIGNOFF_FLAGS=--release` from a fresh clone of the commit that holds the ECO's record. It
+  rebuilds the tile, release 1.0's top and the ECO, and takes about four hours.
 - Margins are thin: setup +5.3 ps on the band's word-slot path (`u_band.u_result.mask[24]`
-  to `word_slot[2]`) and hold +4.7 ps on a cluster-lane input (top-15c, as top-14).
+  to `word_slot[2]`) and hold +4.7 ps on a cluster-lane input (top-15c, as top-14; +5.1 ps in
+  eco1-1).
 - In scan shift the top times the tiles through their functional view, which is up to 24.5 ps
   optimistic on scan-input paths that have more than 5.3 ns of slack; flat timing checks that
   mode in full and passes (runs/tile-model). A tile view with the worse of both modes' arcs
@@ -88,6 +104,8 @@ runs/release.rst records the run, its times and its verdicts.
   and 0.30 at the APB outputs).
 - DRC at sign-off runs on a sample of windows at the top, the kit has no LVS deck with
   devices and no antenna rules (doc/integration.rst, open items).
+- The bench does not see a candidate counter that lags `res_valid` by one cycle, since a read
+  may sample the count at any edge while it is open (runs/eco1-bench.rst).
 
 ## Tools
 
@@ -102,23 +120,30 @@ The test command is
 
     make ci
 
-which runs `signoff` on the function of both levels (lock, design description, the
-testbench, coverage and mutants), the tile from synthesis through detailed placement with its
-checks (unconstrained endpoints, constraints that match nothing, illegal placement,
+which runs `signoff` on the function of the tile and of release 1.1's patched top (lock,
+design description, the testbench, coverage and mutants), lock, design and bench on release
+1.0's top, whose RTL and bench are locked, the tile from synthesis through detailed placement
+with its checks (unconstrained endpoints, constraints that match nothing, illegal placement,
 unconnected supplies, the floorplan and scan check and its self-test), and `signoff --early`
 on the placed tile and on the top's synthesized netlist, with tile views written from the
-placed tile. `.ci/run` calls it. The top's function checks, mostly its mutants, run beside
-the tile's steps, each step with its own log. A clean clone with an empty `HOME` passed it in
-13.2 minutes (792 s, beside the top's layout flow), against 20.4 minutes when the steps ran
-one after another.
+placed tile. `.ci/run` calls it. The ECO's function checks, mostly its mutants, run beside
+the tile's steps, each step with its own log.
 
     make -j 3 signoff
 
-rebuilds both levels from the committed files to their GDS and views, runs `signoff` whole
-on the tile and then the top, and the own checks (`make checks`), and logs each step and the
-wall time to `build/signoff-make.log`. `SIGNOFF_FLAGS=--release` applies the release bars;
-`--record` cannot go with them and is given in a run of its own. From a clean checkout of
-47f6d1d it took 3 hours 15 minutes and exited 0 (runs/release.rst).
+rebuilds both levels and the ECO from the committed files to their GDS and views, runs
+`signoff` whole on the tile, on release 1.0's top and on the ECO (`signoff/mjv_top-eco1.toml`),
+then the own checks on the ECO's layout (`make checks CHECK_LEVEL=eco1`) and the proof of the
+new counter's wrap, and logs each step and the wall time to `build/signoff-make.log`.
+`SIGNOFF_FLAGS=--release` applies the release bars; `--record` cannot go with them and is given
+in a run of its own. For release 1.0 (commit 47f6d1d, before the ECO) it took 3 hours 15
+minutes and exited 0 (runs/release.rst).
+
+The ECO's own steps are `make eco1-sources` (the patched copy of `rtl/` and `tb/` under
+build/eco1/src), `eco1-synth`, `eco1-patch` (the proved list of changed cones), `eco1-layout`
+(the patch on release 1.0's final database, routed and refilled), `eco1-gds`, `eco1-frozen`
+(regenerates the committed exceptions of its `frozen` check from the ECO's reports),
+`eco1-proof` and `eco1-proof-selftest`.
 
     make views
 
@@ -126,7 +151,9 @@ writes the hand-off views of the top from its final layout, without running a la
 the GDS with the tile's cells in it, a LEF abstract with the M8/M9 supply pins, a Liberty view
 at each corner, the netlists and parasitics of both levels, and the SDC of each mode with its
 port delays as numbers (doc/integration.rst). `make views-ports` times that view alone at the
-port budgets against the top's sign-off run.
+port budgets against the top's sign-off run. `CHECK_LEVEL=eco1` on `make checks`, `make views`,
+`make views-ports` and `make tile-model-terms` measures release 1.1's layout instead of 1.0's,
+with results in build/checks-eco1 and build/views-eco1.
 
 Other targets: `make tile-views` (the routed tile, its GDS, LEF, netlist, parasitics and a
 Liberty view for each corner), `make top-gds` (the routed top and its GDS), `make checks`,
@@ -140,14 +167,18 @@ The RTL is frozen at commit 16cc4a1 ("Return candidate words through one input r
 column"), the last change to `rtl/`; none of the layout and sign-off runs since then called
 for another. A change after the freeze needs a reason from a report, a review or a failing
 test. At the freeze the tile's 60% utilization gives a die of 72.900 x 72.900 um, 5,314.4
-um2 (core 70.74 um square), for `die_area_um2` in the limits.
+um2 (core 70.74 um square), for `die_area_um2` in the limits. `rtl/` and `tb/` are now in the
+lock as released in 1.0, and release 1.1's change is a patch on a copy (eco/eco1).
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| rtl/ | SystemVerilog RTL, one module per file |
-| tb/ | reference model and the self-checking top-level testbench |
+| rtl/ | SystemVerilog RTL, one module per file, as released in 1.0 |
+| tb/ | reference model and the self-checking top-level testbench, as released in 1.0 |
+| eco/ | release 1.1's patches to the RTL, the model and the testbench |
+| formal/ | the proof of release 1.1's counter wrap |
+| tests/ | inputs on which own checks must fail, and faults planted in the bench's checks |
 | constraints/ | SDC by level and mode |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and their make fragments |
 | scripts/ | the project's own checks |
