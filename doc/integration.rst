@@ -28,7 +28,10 @@ GDS, DEF, netlist, parasitics           new: 495 cells added and 300 removed in 
                                         rerouted, every other cell in place
 top's Liberty view                      new: the APB outputs ``apb_rdata``, ``apb_ready`` and
                                         ``apb_slverr`` are combinational from the address and their
-                                        cones changed, so their arcs must be taken from 1.1's view
+                                        cones changed, so their arcs must be taken from 1.1's view;
+                                        their early derate is 0.28 (0.95 x 0.304, ``apb_rdata[14]``
+                                        from ``apb_addr[0]`` at the slow corner), not 0.30, and 0.90
+                                        stays for every other output
 scan                                    chain 3 has 3,589 flops (16 more); the other 16 chains are as in
                                         release 1.0
 register map                            0x098 reads ``CANDIDATE_COUNT``; in release 1.0 it completes with

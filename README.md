@@ -84,6 +84,7 @@ runs/release.rst records the run, its times and its verdicts.
 | how | functional ECO on release 1.0's final database (runs/eco1-layout.rst): 74 endpoints proved changed, 495 cells added and 300 removed in the band, 1,539 nets rerouted; tile, ports, pins and outline unchanged |
 | signed off | eco1-1: `signoff run signoff/mjv_top-eco1.toml --record` on the ECO's incremental build, SIGNOFF PASS, 31 checks (setup +5.3 ps, hold +5.1 ps); the ECO rebuilt from a fresh clone is equal byte for byte |
 | own checks | on the ECO's layout (`make checks CHECK_LEVEL=eco1`): see runs/own-checks.rst |
+| hand-off views | `make views CHECK_LEVEL=eco1` from eco1-1's database: build/views-eco1, 11 files; the view against sign-off (`views-ports`) and the tile's view against flat timing (`tile-model-terms`) in runs/eco1-views.rst; the APB outputs' early derate is now 0.28 |
 | verification | the bench's new run `candidates` and 0x098 in every run's end-of-run reads (runs/eco1-bench.rst); seven planted faults, each caught; the counter's wrap proved by k-induction (`make eco1-proof`, runs/eco1-proof.rst) |
 | not done | the clean `make -j 3 signoff SIGNOFF_FLAGS=--release` at the commit that holds the record |
 
@@ -101,7 +102,7 @@ runs/release.rst records the run, its times and its verdicts.
   would close it; it is not written.
 - The top's own Liberty view, handed to integration, carries one arc per output for early and
   late paths; doc/integration.rst gives the early derate that integration must apply (0.90,
-  and 0.30 at the APB outputs).
+  and 0.30 at the APB outputs in release 1.0, 0.28 in release 1.1).
 - DRC at sign-off runs on a sample of windows at the top, the kit has no LVS deck with
   devices and no antenna rules (doc/integration.rst, open items).
 - The bench does not see a candidate counter that lags `res_valid` by one cycle, since a read
@@ -127,7 +128,8 @@ with its checks (unconstrained endpoints, constraints that match nothing, illega
 unconnected supplies, the floorplan and scan check and its self-test), and `signoff --early`
 on the placed tile and on the top's synthesized netlist, with tile views written from the
 placed tile. `.ci/run` calls it. The ECO's function checks, mostly its mutants, run beside
-the tile's steps, each step with its own log.
+the tile's steps, each step with its own log. A clean clone of commit 03f6029 with an empty
+`HOME` passed it in 12.4 minutes (5 passed, 0 failed).
 
     make -j 3 signoff
 
