@@ -123,7 +123,10 @@ shift  FF      +773.3          +753.2         +10.8          +8.7
 Functional setup is still bound by the band's word-slot path, and hold by a cluster-lane input,
 as in release 1.0. The ECO's worst setup path in scan shift is the new read path from
 ``read_select`` to ``read_value`` (``pclk`` to ``clk``, held to 1.0 ns by the crossing's maximum
-delay). Cell area grew from 3,018.3 to 3,041.4 um2 in the band, wire length from 984,522 to
+delay). At the endpoints that the patch changed or added, sign-off's worst setup is +206.3 ps
+(``candidate_count[15]``, func SS) and the worst hold +17.0 ps (``read_req``'s scan input, func
+FF), read from the timing tables of eco1-1. With that margin the ECO adds no hold buffer, and
+its script has no hold repair of its own. Cell area grew from 3,018.3 to 3,041.4 um2 in the band, wire length from 984,522 to
 989,102 um, and sign-off's power at the top fell from 110.56 to 110.19 mW.
 
 What was not run here

@@ -89,6 +89,10 @@ input into tile 15, and the band's cells, flops and power grew by the counter. I
 worst setup path is now the counter read from ``read_select`` to ``read_value`` (``pclk`` to
 ``clk``), at +508.0 ps. The power check took 38 minutes and flat timing 16.
 
+``make checks-selftest CHECK_LEVEL=eco1`` on the same build then gave 10 passed, 0 failed in 18
+minutes: each check failed its bad input, made from the ECO's netlists, chain list and sign-off
+run (the cut chain at the top, for example, in the ECO's netlist).
+
 Flat timing (top-11)
 --------------------
 

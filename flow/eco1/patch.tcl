@@ -243,7 +243,6 @@ close $channel
 # that gate's buffering (one buffer, then two leaf buffers), so that the new flops see the same
 # insertion delay as the counters that they are read beside.
 set template [$block findInst u_band.u_status.u_window_gate.u_icg]
-set template_root [[[$template findITerm GCLK] getNet] getITerms]
 proc clock_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
