@@ -133,3 +133,12 @@ eco1-frozen: $(call eco1_stamp,patch)
 	python3 -B scripts/eco_frozen_except.py --removed $(ECO1)/reports/eco1_removed.txt \
 	  --moved $(ECO1)/reports/eco1_moved.txt --clock-tree $(ECO1)/reports/eco1_clock_tree.txt \
 	  --out signoff/mjv_top-eco1.frozen.toml
+
+# The comparison finds no change between a netlist and itself, and finds exactly one register
+# input that a copy rewires.
+.PHONY: eco1-patch-selftest
+eco1-patch-selftest: | $(call top_stamp,gds)
+	rm -rf $(ECO1)/patch-selftest
+	python3 -B scripts/eco_patch_selftest.py --released $(TOP_SYNTH)/1_synth.v \
+	  --register 'u_band.u_status.window_count[0]$$_SDFF_PP0_' --work $(ECO1)/patch-selftest \
+	  --layout $(TOP_BUILD)/final.v --lef $(ECO1_LAYOUT_LEFS) --liberty $(ECO1_LIBERTY)

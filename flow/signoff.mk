@@ -31,13 +31,14 @@ signoff-steps: signoff-tile signoff-top signoff-eco1
 
 # The whole rebuild, with its wall time. Run it as make -j 3 signoff. The own checks measure the
 # level that is handed off, the ECO, and run after the sign-off runs whatever their verdicts,
-# since they read their outputs. The proof of the new counter's wrap runs with them.
+# since they read their outputs. The proof of the new counter's wrap and the self-test of the
+# ECO's comparison run with them.
 SIGNOFF_CHECK_LEVEL := eco1
 signoff:
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	began=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory -k signoff-steps 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_LEVEL=$(SIGNOFF_CHECK_LEVEL) 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
-	$(MAKE) --no-print-directory eco1-proof eco1-proof-selftest 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+	$(MAKE) --no-print-directory eco1-proof eco1-proof-selftest eco1-patch-selftest 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - began )) s wall time, exit status $$status" | tee -a $(SIGNOFF_LOG); \
 	exit $$status

@@ -21,7 +21,9 @@ on another). 74 endpoints change: the 18 APB outputs that are combinational from
 ``read_select`` and the 16 ``read_value`` flops, and the new counter's 16 flops and clock gate.
 Each changed cone is copied from the patched netlist down to nets that the layout already
 holds, found by gate-for-gate identity or by random simulation and a proof (56 nets), which
-leaves 388 gates and 17 sequential cells to copy.
+leaves 388 gates and 17 sequential cells to copy. ``make eco1-patch-selftest`` shows the
+comparison finding no change between the released netlist and itself, and exactly one changed
+endpoint when a copy moves ``window_count[0]``'s input to its own output (24 s).
 
 ``flow/eco1/patch.tcl`` applies the patch to ``build/mjv_top/final.odb``:
 

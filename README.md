@@ -33,6 +33,9 @@ bars, which release 1.1 needs, has not been run yet (see Release 1.1 below).
 
 ## Targets and measured results
 
+The table gives release 1.0's figures. Release 1.1's layout (eco1-1, its own checks in
+runs/own-checks.rst) meets every target too, and differs in the rows below it.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | compute clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, WNS >= 0 | tile +12.3 ps and top +5.3 ps by sign-off; +5.3 ps timed flat across both levels (tile edge +8.6 ps) | tile-8c, top-15c, checks |
@@ -60,6 +63,16 @@ idle, partial-load and workload runs, the static drop of both levels together, a
 reset simulation, a scan shift through all 17 chains of the top and the four of the tile, and
 the clock-gating and SLVT shares. Each has a self-test in which it fails on a bad input
 (`make checks-selftest`). The clock-path slew check does not apply: no SDC limits clock slew.
+
+| target | release 1.1, where it differs | run |
+|---|---|---|
+| compute clock, slow corner | top +5.3 ps by sign-off; +5.3 ps flat (tile edge +8.3 ps); the ECO's own endpoints +206.3 ps | eco1-1, checks |
+| hold at the fast corner | top +5.1 ps by sign-off; +7.2 ps flat; the ECO's own endpoints +17.0 ps | eco1-1, checks |
+| clock skew over every flop | 67.2 ps at the fast corner, flat (insertion 550.0 ps) | checks |
+| flops behind clock gates | 97.7% of 57,481 flops (band 92.3% of 2,745) | checks |
+| idle and partial-load power | idle 8.25 mW (4.5%) and partial load 42.02 mW (22.9%) of 183.31 mW; full load 149.18 mW at SS and 241.55 mW at FF | checks |
+| SLVT share, cells | 0.3% of 406,918 cells (24,742 in the band) | checks |
+| static IR drop | top 1.02% by sign-off; both levels VDD 1.19%, VSS 1.22% | eco1-1, checks |
 
 ## Release 1.0
 
@@ -135,8 +148,8 @@ the tile's steps, each step with its own log. A clean clone of commit 03f6029 wi
 
 rebuilds both levels and the ECO from the committed files to their GDS and views, runs
 `signoff` whole on the tile, on release 1.0's top and on the ECO (`signoff/mjv_top-eco1.toml`),
-then the own checks on the ECO's layout (`make checks CHECK_LEVEL=eco1`) and the proof of the
-new counter's wrap, and logs each step and the wall time to `build/signoff-make.log`.
+then the own checks on the ECO's layout (`make checks CHECK_LEVEL=eco1`), the proof of the
+new counter's wrap and the self-test of the ECO's comparison, and logs each step and the wall time to `build/signoff-make.log`.
 `SIGNOFF_FLAGS=--release` applies the release bars; `--record` cannot go with them and is given
 in a run of its own. For release 1.0 (commit 47f6d1d, before the ECO) it took 3 hours 15
 minutes and exited 0 (runs/release.rst).
@@ -145,7 +158,8 @@ The ECO's own steps are `make eco1-sources` (the patched copy of `rtl/` and `tb/
 build/eco1/src), `eco1-synth`, `eco1-patch` (the proved list of changed cones), `eco1-layout`
 (the patch on release 1.0's final database, routed and refilled), `eco1-gds`, `eco1-frozen`
 (regenerates the committed exceptions of its `frozen` check from the ECO's reports),
-`eco1-proof` and `eco1-proof-selftest`.
+`eco1-proof` and `eco1-proof-selftest`, and `eco1-patch-selftest` (the comparison finds no change
+between a netlist and itself, and exactly the one register input that a copy rewires).
 
     make views
 
