@@ -135,7 +135,11 @@ What was not run here
 ---------------------
 
 This run is on an incrementally built database, not on a clean checkout; the clean
-``make signoff`` with the release bars comes after this record.
+``make signoff`` with the release bars comes after this record. Once the record was committed
+(b675a2a), ``signoff run signoff/mjv_top-eco1.toml --release`` on the same build, with its own
+output folder, gave SIGNOFF PASS with 32 checks: ``record`` compared 19 figures with
+runs/signoff.csv and passed, and only antenna and rebuilt were not applicable. It took 83
+minutes at six jobs, 50 of them in ``drc``.
 
 A second build of the ECO, from a fresh clone of 1cb568f in a build folder that held only release
 1.0's tile, top and synthesis, ran the ECO's stages from ``make eco1-synth`` to ``make eco1-gds``

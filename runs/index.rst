@@ -43,8 +43,9 @@ that gives SIGNOFF PASS at the top with flat timing passing; top-13 passed every
 tile-8c and top-15c are release 1.0: one clean ``make signoff`` that rebuilt tile-7 and top-14
 unchanged and passed both release sign-off runs and every own check (release). eco1-1 is release
 1.1's layout, the candidate-word counter added by functional ECO on top-15c's database, with
-sign-off's figures; the run wrote the ECO's record (eco1-layout, with the bench in eco1-bench and
-the counter's proof in eco1-proof). The tile's timing
+sign-off's figures; the run wrote the ECO's record, and a release run on the same build then
+passed against it (eco1-layout, with the bench in eco1-bench, the counter's proof in eco1-proof
+and the hand-off views in eco1-views). The tile's timing
 view against flat timing is recorded in tile-model.
 The own checks on the final layout are recorded in own-checks. The sizing choice is recorded in sizing. Hold before the clock tree (tile-1) is on scan inputs
 and was left for repair after the tree.

@@ -28,7 +28,8 @@ register `CANDIDATE_COUNT` at 0x098, the number of candidate words sent, as a fu
 release 1.0's routed top: the RTL and bench changes are patches in eco/eco1, which make applies
 to a copy, and `rtl/` and `tb/` stay as released. The ECO's layout (run eco1-1) gives SIGNOFF
 PASS with 31 checks, its `frozen` check and size goals among them, and its figures are recorded
-in runs/signoff.csv. The uninterrupted `make signoff` from a clean checkout under the release
+in runs/signoff.csv; a run under the release bars on the same build then passed 32 checks
+against that record. The uninterrupted `make signoff` from a clean checkout under the release
 bars, which release 1.1 needs, has not been run yet (see Release 1.1 below).
 
 ## Targets and measured results
@@ -95,7 +96,7 @@ runs/release.rst records the run, its times and its verdicts.
 | version | 1.1, not yet released |
 | change | `CANDIDATE_COUNT` (0x098): adds one in every `clk` cycle with `res_valid` high, modulo 65,536, cleared by `rst_n` alone, read through the counter handshake; a write completes with `apb_slverr` (doc/interface.rst) |
 | how | functional ECO on release 1.0's final database (runs/eco1-layout.rst): 74 endpoints proved changed, 495 cells added and 300 removed in the band, 1,539 nets rerouted; tile, ports, pins and outline unchanged |
-| signed off | eco1-1: `signoff run signoff/mjv_top-eco1.toml --record` on the ECO's incremental build, SIGNOFF PASS, 31 checks (setup +5.3 ps, hold +5.1 ps); the ECO rebuilt from a fresh clone is equal byte for byte |
+| signed off | eco1-1: `signoff run signoff/mjv_top-eco1.toml --record` on the ECO's incremental build, SIGNOFF PASS, 31 checks (setup +5.3 ps, hold +5.1 ps); then `--release` on the same build against the committed record, SIGNOFF PASS, 32 checks; the ECO rebuilt from a fresh clone is equal byte for byte |
 | own checks | on the ECO's layout (`make checks CHECK_LEVEL=eco1`): see runs/own-checks.rst |
 | hand-off views | `make views CHECK_LEVEL=eco1` from eco1-1's database: build/views-eco1, 11 files; the view against sign-off (`views-ports`) and the tile's view against flat timing (`tile-model-terms`) in runs/eco1-views.rst; the APB outputs' early derate is now 0.28 |
 | verification | the bench's new run `candidates` and 0x098 in every run's end-of-run reads (runs/eco1-bench.rst); seven planted faults, each caught; the counter's wrap proved by k-induction (`make eco1-proof`, runs/eco1-proof.rst) |
@@ -141,8 +142,8 @@ with its checks (unconstrained endpoints, constraints that match nothing, illega
 unconnected supplies, the floorplan and scan check and its self-test), and `signoff --early`
 on the placed tile and on the top's synthesized netlist, with tile views written from the
 placed tile. `.ci/run` calls it. The ECO's function checks, mostly its mutants, run beside
-the tile's steps, each step with its own log. A clean clone of commit 03f6029 with an empty
-`HOME` passed it in 12.4 minutes (5 passed, 0 failed).
+the tile's steps, each step with its own log. A clean clone of commit 7af4b6b with an empty
+`HOME` passed it in 13.0 minutes (5 passed, 0 failed).
 
     make -j 3 signoff
 
