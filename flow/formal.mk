@@ -29,7 +29,7 @@ eco1-proof: eco1-sources
 .PHONY: eco1-proof-selftest
 eco1-proof-selftest: eco1-sources
 	rm -rf $(ECO1_PROOF_SELFTEST)
-	mkdir -p $(addprefix $(ECO1_PROOF_SELFTEST)/,saturating ungated unreset)
+	mkdir -p $(addprefix $(ECO1_PROOF_SELFTEST)/,saturating ungated unreset lagging)
 
 	# Mutated copies of the patched module
 	sed "s/candidate_count <= candidate_count + 16'd1;/candidate_count <= candidate_count + 16'(candidate_count != 16'hFFFF);/" \
@@ -38,8 +38,14 @@ eco1-proof-selftest: eco1-sources
 	  $(ECO1_SRC)/rtl/mjv_band_status.sv > $(ECO1_PROOF_SELFTEST)/ungated/mjv_band_status.sv
 	sed "s/candidate_count <= '0;/candidate_count <= candidate_count;/" \
 	  $(ECO1_SRC)/rtl/mjv_band_status.sv > $(ECO1_PROOF_SELFTEST)/unreset/mjv_band_status.sv
+	# A count one cycle behind the result lane: the gate opens on a registered res_valid. The
+	# bench cannot tell it from the ports, since a read may sample the count at any edge while
+	# it is open; the proof's adds_one must.
+	sed -e "s/\.enable     (res_valid || clk_reset)/.enable     (res_valid_late || clk_reset)/" \
+	  -e "s|^  // Candidate words sent, counted modulo 2^16 like window_count$$|  logic res_valid_late;\n  always_ff @(posedge clk) res_valid_late <= res_valid;\n&|" \
+	  $(ECO1_SRC)/rtl/mjv_band_status.sv > $(ECO1_PROOF_SELFTEST)/lagging/mjv_band_status.sv
 
-	for pair in saturating:wraps ungated:holds unreset:reset_clears; do \
+	for pair in saturating:wraps ungated:holds unreset:reset_clears lagging:adds_one; do \
 	  mutant=$${pair%%:*}; \
 	  property=$${pair#*:}; \
 	  folder=$(ECO1_PROOF_SELFTEST)/$$mutant; \

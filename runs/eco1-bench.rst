@@ -104,7 +104,9 @@ Not checked
   ``res_valid``) passes every run. The interface lets a read sample at any edge between its
   first access cycle and its completion, so from the ports it differs only at the sample edge,
   and the bench cannot see the difference. We tried it on a patched copy, where all twelve runs
-  passed, and it is not a listed fault.
+  passed, and it is not a listed fault. The counter's proof does see it: the same edit is the
+  mutant ``lagging`` of ``make eco1-proof-selftest``, and it fails ``adds_one`` (run record
+  "Formal proof of the candidate-word counter").
 - In this seed the read under ``presetn`` is abandoned, and the read just after ``rst_n``
   completes with ``apb_slverr``. The other outcome of each, a completed read that the bench would
   check against the model's range, is not reached.

@@ -79,7 +79,7 @@ target and task             engine result              outcome                  
 Self-test
 ---------
 
-``make eco1-proof-selftest`` writes three faulty copies of the patched module with ``sed``
+``make eco1-proof-selftest`` writes four faulty copies of the patched module with ``sed``
 under build/eco1/proof-selftest and runs the same properties on each. It fails unless every
 edit changed the file, sby ends in FAIL, and the property that the fault breaks is among those
 that fail. An error, an undecided proof or a pass fails the self-test.
@@ -87,13 +87,20 @@ that fail. An error, an undecided proof or a pass fails the self-test.
 ============  ==============================================  ==================  =======
 mutant        edit                                            failed assertions   wall, s
 ============  ==============================================  ==================  =======
-saturating    the count stops at 0xFFFF                       ``adds_one``,       0.57
+saturating    the count stops at 0xFFFF                       ``adds_one``,       0.56
                                                               ``wraps``
-ungated       the counter's gate enable tied high             ``holds``           0.45
-unreset       ``clk_reset`` keeps the count                   ``reset_clears``    0.46
+ungated       the counter's gate enable tied high             ``holds``           0.55
+unreset       ``clk_reset`` keeps the count                   ``reset_clears``    0.49
+lagging       the gate opens on ``res_valid`` registered      ``adds_one``,       0.41
+              once more, so the count is one cycle late       ``wraps``
 ============  ==============================================  ==================  =======
 
 Each counterexample is two steps long. For the saturating copy the solver starts the count at
-0xFFFF with ``res_valid`` high, and after one edge it is still 0xFFFF. The whole target took
-2.3 s and exited 0. We also ran ``eco1-proof`` once with a .sby file that does not exist. sby
-wrote no status, and the target stopped with ``task prove gave MISSING``.
+0xFFFF with ``res_valid`` high, and after one edge it is still 0xFFFF. The lagging copy is the
+counter that the testbench cannot tell from the right one at the ports (run record "Testbench
+checks of the candidate-word counter", its list of what the runs do not show): the proof sees it, since ``adds_one`` ties the
+count to ``res_valid`` of the same cycle at the module's input, which the band takes from the
+result lane's output register. The four mutants ran on 2026-12-26 with the tools above; the
+whole target took 2.9 s and exited 0. The first three also ran, with the same outcome, in the
+first record of this self-test. We also ran ``eco1-proof`` once with a .sby file that does not
+exist. sby wrote no status, and the target stopped with ``task prove gave MISSING``.

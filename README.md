@@ -120,7 +120,9 @@ runs/release.rst records the run, its times and its verdicts.
 - DRC at sign-off runs on a sample of windows at the top, the kit has no LVS deck with
   devices and no antenna rules (doc/integration.rst, open items).
 - The bench does not see a candidate counter that lags `res_valid` by one cycle, since a read
-  may sample the count at any edge while it is open (runs/eco1-bench.rst).
+  may sample the count at any edge while it is open (runs/eco1-bench.rst). The counter's proof
+  does: such a copy is a mutant of `make eco1-proof-selftest` and fails `adds_one`
+  (runs/eco1-proof.rst).
 
 ## Tools
 
