@@ -193,7 +193,8 @@ sign-off command's help. Each case below changed the plan before the ECO was bui
      - medium
      - ``signoff run --record`` on an ECO build is committed first, and the release run follows
        at that commit.
-     - ``record`` in the clean release run
+     - ``record`` in the clean release run (eco1-2c: 19 of 19 figures, run record "Release 1.1:
+       one clean make signoff")
    * - E6
      - ``make checks`` reads release 1.0's paths, so it would measure 1.0 while the ECO is
        signed off.

@@ -14,9 +14,11 @@ top-15c, which passed sign-off under the release bars and every own check.
 Release 1.1
 -----------
 
-Release 1.1 adds the read-only register ``CANDIDATE_COUNT`` at 0x098 ("Interface of the jet-veto
-matcher", section Registers). It is built as an ECO on release 1.0's routed top (run eco1-1), so
-most of what integration holds stays as it was.
+Release 1.1 (commit 9e5a46d) adds the read-only register ``CANDIDATE_COUNT`` at 0x098 ("Interface
+of the jet-veto matcher", section Registers). It is built as an ECO on release 1.0's routed top
+(run eco1-1), so most of what integration holds stays as it was. Its clean rebuild (run eco1-2c,
+with tile-9c and top-16c) gave the same layout and passed sign-off under the release bars and
+every own check, and its views equal eco1-1's (Liberty, LEF, netlists and SDC byte for byte).
 
 ======================================  =================================================================
 view or property                        release 1.1 against release 1.0

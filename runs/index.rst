@@ -34,6 +34,9 @@ top-13    top       view fixed, ECO, whole sign-off    +0.4        0.0         +
 top-14    top       ECO at its margin, whole sign-off  +5.3        0.0         +4.7        0           0      88,443         top-route
 top-15c   top       clean checkout, release sign-off   +5.3        0.0         +4.7        0           0      88,443         release
 eco1-1    top ECO   ECO routed, whole sign-off run     +5.3        0.0         +5.1        0           0      88,467         eco1-layout
+tile-9c   tile      clean checkout, release sign-off   +12.3       0.0         +6.5        0           0      3,359          release11
+top-16c   top       clean checkout, release sign-off   +5.3        0.0         +4.7        0           0      88,443         release11
+eco1-2c   top ECO   clean checkout, release sign-off   +5.3        0.0         +5.1        0           0      88,467         release11
 ========  ========  =================================  ==========  ==========  ==========  ==========  =====  =============  ==========================
 
 The DRC column counts router violations until top-8 and the sign-off deck's judged markers
@@ -45,7 +48,9 @@ unchanged and passed both release sign-off runs and every own check (release). e
 1.1's layout, the candidate-word counter added by functional ECO on top-15c's database, with
 sign-off's figures; the run wrote the ECO's record, and a release run on the same build then
 passed against it (eco1-layout, with the bench in eco1-bench, the counter's proof in eco1-proof
-and the hand-off views in eco1-views). The tile's timing
+and the hand-off views in eco1-views). tile-9c, top-16c and eco1-2c are release 1.1: one clean
+``make signoff`` at commit 9e5a46d that rebuilt tile-7, top-14 and eco1-1 unchanged, passed all
+three release sign-off runs and every own check on the ECO's layout (release11). The tile's timing
 view against flat timing is recorded in tile-model.
 The own checks on the final layout are recorded in own-checks. The sizing choice is recorded in sizing. Hold before the clock tree (tile-1) is on scan inputs
 and was left for repair after the tree.

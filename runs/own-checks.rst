@@ -93,6 +93,9 @@ worst setup path is now the counter read from ``read_select`` to ``read_value`` 
 minutes: each check failed its bad input, made from the ECO's netlists, chain list and sign-off
 run (the cut chain at the top, for example, in the ECO's netlist).
 
+Release 1.1's clean run (eco1-2c, commit 9e5a46d) ran all nine again on the rebuilt ECO and its
+release sign-off run: all passed with the figures of the table above (release11).
+
 Flat timing (top-11)
 --------------------
 

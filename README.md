@@ -23,19 +23,23 @@ checks passed, flat timing through both levels among them. The rebuilt layouts a
 tile-7 and top-14 (same netlists and DEF). `signoff/pending` is empty. runs/release.rst records
 the run; figures below name the run in runs/ that gave them.
 
-**Release 1.1 is built and passes sign-off, but is not yet released.** It adds the read-only
-register `CANDIDATE_COUNT` at 0x098, the number of candidate words sent, as a functional ECO on
-release 1.0's routed top: the RTL and bench changes are patches in eco/eco1, which make applies
-to a copy, and `rtl/` and `tb/` stay as released. The ECO's layout (run eco1-1) gives SIGNOFF
-PASS with 31 checks, its `frozen` check and size goals among them, and its figures are recorded
-in runs/signoff.csv; a run under the release bars on the same build then passed 32 checks
-against that record. The uninterrupted `make signoff` from a clean checkout under the release
-bars, which release 1.1 needs, has not been run yet (see Release 1.1 below).
+**Release 1.1 is signed off.** It adds the read-only register `CANDIDATE_COUNT` at 0x098, the
+number of candidate words sent, as a functional ECO on release 1.0's routed top: the RTL and
+bench changes are patches in eco/eco1, which make applies to a copy, and `rtl/` and `tb/` stay
+as released. One uninterrupted `make -j 3 signoff SIGNOFF_FLAGS=--release` from a fresh clone
+of commit 9e5a46d, with an empty build folder and an empty `HOME`, rebuilt the tile, release
+1.0's top and the ECO in 3 hours 47 minutes and exited 0: SIGNOFF PASS under the release bars for the
+tile (tile-9c, 27 checks; its lock compared in a run of its own), release 1.0's top (top-16c, 30 checks) and the ECO (eco1-2c, 32
+checks, its `frozen` check and size goals among them), and all nine own checks passed on the
+ECO's layout, with the counter's proof and the self-tests of the proof and of the ECO's
+comparison. runs/release11.rst records the run. The ECO's layout equals that of eco1-1, the
+run that wrote its record.
 
 ## Targets and measured results
 
-The table gives release 1.0's figures. Release 1.1's layout (eco1-1, its own checks in
-runs/own-checks.rst) meets every target too, and differs in the rows below it.
+The table gives release 1.0's figures. Release 1.1's layout (eco1-1, rebuilt unchanged as
+eco1-2c; its own checks in runs/own-checks.rst and runs/release11.rst) meets every target too,
+and differs in the rows below it.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -93,32 +97,39 @@ runs/release.rst records the run, its times and its verdicts.
 
 | item | |
 |---|---|
-| version | 1.1, not yet released |
+| version | 1.1 |
+| commit | 9e5a46d ("Add a one-cycle-late candidate counter to the proof's self-test: it fails adds_one, so the proof covers the lag that the bench cannot see at the ports"), which holds the ECO's record; later commits add records only |
 | change | `CANDIDATE_COUNT` (0x098): adds one in every `clk` cycle with `res_valid` high, modulo 65,536, cleared by `rst_n` alone, read through the counter handshake; a write completes with `apb_slverr` (doc/interface.rst) |
 | how | functional ECO on release 1.0's final database (runs/eco1-layout.rst): 74 endpoints proved changed, 495 cells added and 300 removed in the band, 1,539 nets rerouted; tile, ports, pins and outline unchanged |
-| signed off | eco1-1: `signoff run signoff/mjv_top-eco1.toml --record` on the ECO's incremental build, SIGNOFF PASS, 31 checks (setup +5.3 ps, hold +5.1 ps); then `--release` on the same build against the committed record, SIGNOFF PASS, 32 checks; the ECO rebuilt from a fresh clone is equal byte for byte |
-| own checks | on the ECO's layout (`make checks CHECK_LEVEL=eco1`): see runs/own-checks.rst |
-| hand-off views | `make views CHECK_LEVEL=eco1` from eco1-1's database: build/views-eco1, 11 files; the view against sign-off (`views-ports`) and the tile's view against flat timing (`tile-model-terms`) in runs/eco1-views.rst; the APB outputs' early derate is now 0.28 |
+| signed off | `mjv_top-eco1` (eco1-2c, 32 checks), with `mjv_tile` (tile-9c, 27 checks) and release 1.0's `mjv_top` (top-16c, 30 checks), SIGNOFF PASS under `--release`, in one clean `make -j 3 signoff SIGNOFF_FLAGS=--release` that took 3 h 47 min and exited 0 (runs/release11.rst); setup +5.3 ps, hold +5.1 ps |
+| own checks | all nine passed on the ECO's layout in that run (`make checks CHECK_LEVEL=eco1`); the proof of the counter's wrap, its self-test (four mutants) and the ECO comparison's self-test passed in the same run |
+| record | runs/signoff.csv, written for the ECO by `signoff run signoff/mjv_top-eco1.toml --record` (eco1-1, commit b675a2a); the release run matched it, 19 of 19 figures |
+| hand-off views | `make views CHECK_LEVEL=eco1` on the release build: build/views-eco1, 11 files, the Liberty, LEF, netlists and SDC equal byte for byte to those of eco1-1's build; the view against sign-off (`views-ports`) and the tile's view against flat timing (`tile-model-terms`) in runs/eco1-views.rst; the APB outputs' early derate is now 0.28 (doc/integration.rst) |
 | verification | the bench's new run `candidates` and 0x098 in every run's end-of-run reads (runs/eco1-bench.rst); seven planted faults, each caught; the counter's wrap proved by k-induction (`make eco1-proof`, runs/eco1-proof.rst) |
-| not done | the clean `make -j 3 signoff SIGNOFF_FLAGS=--release` at the commit that holds the record |
+| open | the list below |
 
 ## Open
 
-- Release 1.1 waits for its clean release run: one uninterrupted `make -j 3 signoff
-  SIGNOFF_FLAGS=--release` from a fresh clone of the commit that holds the ECO's record. It
-  rebuilds the tile, release 1.0's top and the ECO, and takes about four hours.
 - Margins are thin: setup +5.3 ps on the band's word-slot path (`u_band.u_result.mask[24]`
   to `word_slot[2]`) and hold +4.7 ps on a cluster-lane input (top-15c, as top-14; +5.1 ps in
   eco1-1).
 - In scan shift the top times the tiles through their functional view, which is up to 24.5 ps
-  optimistic on scan-input paths that have more than 5.3 ns of slack; flat timing checks that
-  mode in full and passes (runs/tile-model). A tile view with the worse of both modes' arcs
+  optimistic on scan-input paths that have more than 5.3 ns of slack (22.9 ps on release 1.1's
+  build, runs/eco1-views.rst); flat timing checks that mode in full and passes (runs/tile-model). A tile view with the worse of both modes' arcs
   would close it; it is not written.
 - The top's own Liberty view, handed to integration, carries one arc per output for early and
   late paths; doc/integration.rst gives the early derate that integration must apply (0.90,
   and 0.30 at the APB outputs in release 1.0, 0.28 in release 1.1).
 - DRC at sign-off runs on a sample of windows at the top, the kit has no LVS deck with
   devices and no antenna rules (doc/integration.rst, open items).
+- The ECO script (flow/eco1/patch.tcl) repairs slew and capacitance on the nets it touches
+  but has no hold repair step of its own. None was needed (hold +17.0 ps at the ECO's own
+  endpoints, eco1-1); a later patch with a hold miss would need one.
+- The flow's own 200 ps slew margin is missed on the same 122 pins in both releases; sign-off
+  holds slew to the libraries' 320 ps and `electrical` passes (runs/eco1-layout.rst).
+- In release 1.1's clean run the tile's sign-off gave `lock` as not applicable, since the
+  clone's folder had no lock copy beside it at that time; a lock-only run on the same clone
+  then passed, and the top's and the ECO's release runs compared the lock (runs/release11.rst).
 - The bench does not see a candidate counter that lags `res_valid` by one cycle, since a read
   may sample the count at any edge while it is open (runs/eco1-bench.rst). The counter's proof
   does: such a copy is a mutant of `make eco1-proof-selftest` and fails `adds_one`
@@ -144,8 +155,8 @@ with its checks (unconstrained endpoints, constraints that match nothing, illega
 unconnected supplies, the floorplan and scan check and its self-test), and `signoff --early`
 on the placed tile and on the top's synthesized netlist, with tile views written from the
 placed tile. `.ci/run` calls it. The ECO's function checks, mostly its mutants, run beside
-the tile's steps, each step with its own log. A clean clone of commit 7af4b6b with an empty
-`HOME` passed it in 13.0 minutes (5 passed, 0 failed).
+the tile's steps, each step with its own log. A clean clone of commit 9e5a46d with an empty
+`HOME` passed it in 13.5 minutes (5 passed, 0 failed).
 
     make -j 3 signoff
 
@@ -155,7 +166,8 @@ then the own checks on the ECO's layout (`make checks CHECK_LEVEL=eco1`), the pr
 new counter's wrap and the self-test of the ECO's comparison, and logs each step and the wall time to `build/signoff-make.log`.
 `SIGNOFF_FLAGS=--release` applies the release bars; `--record` cannot go with them and is given
 in a run of its own. For release 1.0 (commit 47f6d1d, before the ECO) it took 3 hours 15
-minutes and exited 0 (runs/release.rst).
+minutes and exited 0 (runs/release.rst), and for release 1.1 (commit 9e5a46d) 3 hours 47 minutes
+(runs/release11.rst).
 
 The ECO's own steps are `make eco1-sources` (the patched copy of `rtl/` and `tb/` under
 build/eco1/src), `eco1-synth`, `eco1-patch` (the proved list of changed cones), `eco1-layout`
