@@ -28,10 +28,10 @@ number of candidate words sent, as a functional ECO on release 1.0's routed top:
 bench changes are patches in eco/eco1, which make applies to a copy, and `rtl/` and `tb/` stay
 as released. One uninterrupted `make -j 3 signoff SIGNOFF_FLAGS=--release` from a fresh clone
 of commit 9e5a46d, with an empty build folder and an empty `HOME`, rebuilt the tile, release
-1.0's top and the ECO in 3 hours 47 minutes and exited 0: SIGNOFF PASS under the release bars for the
-tile (tile-9c, 27 checks; its lock compared in a run of its own), release 1.0's top (top-16c, 30 checks) and the ECO (eco1-2c, 32
-checks, its `frozen` check and size goals among them), and all nine own checks passed on the
-ECO's layout, with the counter's proof and the self-tests of the proof and of the ECO's
+1.0's top and the ECO in 3 hours 47 minutes and exited 0: SIGNOFF PASS under the release bars
+for the tile (tile-9c, 27 checks; its lock compared in a run of its own), release 1.0's top
+(top-16c, 30 checks) and the ECO (eco1-2c, 32 checks, its `frozen` check and size goals among
+them), and all nine own checks passed on the ECO's layout, with the counter's proof and the self-tests of the proof and of the ECO's
 comparison. runs/release11.rst records the run. The ECO's layout equals that of eco1-1, the
 run that wrote its record.
 
@@ -115,8 +115,9 @@ runs/release.rst records the run, its times and its verdicts.
   eco1-1).
 - In scan shift the top times the tiles through their functional view, which is up to 24.5 ps
   optimistic on scan-input paths that have more than 5.3 ns of slack (22.9 ps on release 1.1's
-  build, runs/eco1-views.rst); flat timing checks that mode in full and passes (runs/tile-model). A tile view with the worse of both modes' arcs
-  would close it; it is not written.
+  build, runs/eco1-views.rst); flat timing checks that mode in full and passes
+  (runs/tile-model). A tile view with the worse of both modes' arcs would close it; it is not
+  written.
 - The top's own Liberty view, handed to integration, carries one arc per output for early and
   late paths; doc/integration.rst gives the early derate that integration must apply (0.90,
   and 0.30 at the APB outputs in release 1.0, 0.28 in release 1.1).
