@@ -11,6 +11,7 @@ include flow/synth.mk
 include flow/tile.mk
 include flow/top.mk
 include flow/views.mk
+include flow/views_check.mk
 include flow/eco.mk
 include flow/formal.mk
 include flow/ci.mk

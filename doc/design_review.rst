@@ -216,3 +216,65 @@ sign-off command's help. Each case below changed the plan before the ECO was bui
      - The gate gets a copy of the window counter's two levels of clock buffers, and repair on
        the patched nets buffers far loads and high-fanout cones against the flow's 200 ps.
      - ``slack``, ``electrical`` and ``clocks`` in the ECO's sign-off run; own clock-tree check
+
+Release 1.2 change
+------------------
+
+The plan for the early and late timing views by mode was read once against the requirements,
+release 1.1's view scripts and integration notes, and the installed OpenSTA. Each case below
+changed the plan before the views were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V1
+     - OpenSTA builds its timing graph from the cell of the first library read and pairs every
+       other scene's library to it by arc set, warning only where an arc is missing. The
+       functional library has no ``scan_in`` setup arc and the shift library no lane or APB
+       arcs, so one mode's scenes lose arcs whichever is read first. Files of one base name in
+       two folders also resolve to the first read.
+     - high
+     - Every library of the set carries the same arcs: a mode's library takes the arcs that its
+       SDC cuts from the other mode (scripts/write_views.py), and every file and library has a
+       name of its own (``mjv_top_shift_ff_early``).
+     - ``make views-check`` reads all six scenes in one session and fails on any pairing or
+       missing-arc warning
+   * - V2
+     - Sign-off keeps one worst path an endpoint, so a control input that shares decodes with
+       other ports (``ob_valid``, ``apb_sel``) has no slack of its own in its reports, and a
+       fast-corner hold table of ``ob_valid[1]`` lowered by 40 ps passes a comparison by
+       interface.
+     - high
+     - The view check times the final layout itself, port by port and edge by edge, from or to
+       the port on sign-off's netlist, parasitics and SDC.
+     - ``make views-check-selftest``, whose second bad set lowers the hold tables of
+       ``ob_valid[1]`` at the fast corner by 40 ps
+   * - V3
+     - Each mode holds ``scan_en`` constant, so neither writes an arc, yet ``scan_en`` reaches
+       the scan enable of every flop and the test enable of every clock gate.
+     - medium
+     - The view stage times ``scan_en`` without its case analysis, flat, launched from each
+       clock in turn, and writes setup and hold tables against ``clk`` and ``pclk`` into every
+       library.
+     - ``make views-check`` compares them with flat timing
+   * - V4
+     - Chains 0 to 15 begin in a tile, and through the tile's functional view the ``scan_in``
+       tables would be up to 22.9 ps optimistic in shift mode. Sign-off uses the same view, so
+       a comparison with it shows nothing.
+     - low
+     - The view stage measures ``scan_in`` and ``scan_en`` flat, through the tiles' own netlists
+       and parasitics, and the check compares them with its own flat timing.
+     - ``make views-check`` (flat reference for ``scan_in`` and ``scan_en``)
+
+Release 1.0's APB figures quoted in the plan (early derate 0.30, paths of 330 and 1,041 ps) were
+replaced by release 1.1's (0.28, 316 and 1,040 ps). The reading found sound hold at an output
+through the fast early library, setup through the slow late one, the input tables, the APB
+combinational arcs, and derates, which ``set_timing_derate`` without ``-cell_check`` does not
+apply to check tables and ``write_timing_model`` sets aside, so the view stage applies them
+itself. A port path shares no clock path inside the macro, so pessimism removal does not arise.

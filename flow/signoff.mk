@@ -3,8 +3,9 @@
 SIGNOFF_CORES := 4
 SIGNOFF_FLAGS :=
 SIGNOFF_LOG := build/signoff-make.log
+SIGNOFF_CHECK_LEVEL := eco1
 
-.PHONY: signoff signoff-steps signoff-tile signoff-top signoff-eco1 layout
+.PHONY: signoff signoff-steps signoff-tile signoff-top signoff-eco1 signoff-views signoff-views-check layout
 
 # Layout of both levels and of the ECO, down to the GDS and the tile's views
 layout: tile-views top-gds eco1-gds
@@ -27,18 +28,28 @@ signoff-eco1: eco1-gds signoff-tile
 	  || { tail -n 40 build/signoff-eco1.log; exit 1; }
 	tail -n 1 build/signoff-eco1.log
 
-signoff-steps: signoff-tile signoff-top signoff-eco1
+# The hand-off views of the level that is handed off go on beside the sign-off runs once its
+# layout is done. Their check reads the sign-off run's netlist and parasitics, and shares its
+# layout sessions with its self-test, so the two run one after the other.
+signoff-views: $(SIGNOFF_CHECK_LEVEL)-gds tile-views
+	$(MAKE) --no-print-directory views CHECK_LEVEL=$(SIGNOFF_CHECK_LEVEL)
+
+signoff-views-check:
+	$(MAKE) --no-print-directory views-check CHECK_LEVEL=$(SIGNOFF_CHECK_LEVEL)
+	$(MAKE) --no-print-directory views-check-selftest CHECK_LEVEL=$(SIGNOFF_CHECK_LEVEL)
+
+signoff-steps: signoff-tile signoff-top signoff-eco1 signoff-views
 
 # The whole rebuild, with its wall time. Run it as make -j 3 signoff. The own checks measure the
 # level that is handed off, the ECO, and run after the sign-off runs whatever their verdicts,
-# since they read their outputs. The proof of the new counter's wrap and the self-test of the
-# ECO's comparison run with them.
-SIGNOFF_CHECK_LEVEL := eco1
+# since they read their outputs, and the view check with them. The proof of the new counter's
+# wrap and the self-test of the ECO's comparison run after.
 signoff:
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	began=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory -k signoff-steps 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_LEVEL=$(SIGNOFF_CHECK_LEVEL) 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+	$(MAKE) --no-print-directory -k checks signoff-views-check CHECK_LEVEL=$(SIGNOFF_CHECK_LEVEL) 2>&1 \
+	  | tee -a $(SIGNOFF_LOG) || status=1; \
 	$(MAKE) --no-print-directory eco1-proof eco1-proof-selftest eco1-patch-selftest 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - began )) s wall time, exit status $$status" | tee -a $(SIGNOFF_LOG); \
 	exit $$status
