@@ -42,8 +42,37 @@ timing at sign-off                      setup +5.3 ps and hold +5.1 ps, as in re
                                         +5.3 and +4.7)
 ======================================  =================================================================
 
+Release 1.2
+-----------
+
+Release 1.2 replaces the top's Liberty view and changes nothing else: the layout, netlists,
+parasitics, LEF, GDS and SDC are release 1.1's. Where 1.1 had one library a corner, written in
+functional mode with the latest path on every output arc, 1.2 has an early and a late library for
+each corner and mode, measured port by port on release 1.1's layout (see Timing views).
+
+======================================  =================================================================
+for integration                         release 1.2 against release 1.1
+======================================  =================================================================
+libraries                               twelve, ``mjv_top_<mode>_<corner>_<early|late>.lib``, in place of
+                                        ``mjv_top_<corner>.lib``; a scene reads its pair as its minimum
+                                        and maximum library
+derates on the macro                    1.0 early and late; the early derates of 0.90, and of 0.28 at the
+                                        APB outputs in a second run, are gone
+scan shift                              ``scan_in`` setup and hold and ``scan_out`` arcs of shift mode, in
+                                        every library
+``scan_en``                             setup and hold against ``clk`` and ``pclk``; 1.1 had no arc
+resets                                  the arc is the path to the synchronizer plus its setup, for the
+                                        SDC's 1.0 ns bound; 1.1's arc was 177 ps optimistic under it
+input pins                              the whole net's capacitance in the late libraries and none in the
+                                        early ones
+output pins                             no capacitance of their own; the output wire is in the tables
+clock tree path arcs                    earliest and latest insertion to any flop, timed flat (1.1's came
+                                        from the tool and gave a minimum above the maximum)
+======================================  =================================================================
+
 The tables below are release 1.0's where they name a run of it. ``make views CHECK_LEVEL=eco1``
-writes the release 1.1 set from the ECO's database into build/views-eco1.
+writes the release 1.2 set from the ECO's database into build/views-eco1, and ``make
+views-check CHECK_LEVEL=eco1`` checks it.
 
 Outline and views
 -----------------
@@ -57,9 +86,9 @@ wiring across the macro.
 The flow hands over the routed GDS, DEF, netlist and parasitics of the top (``make top-gds``), the
 tile's GDS, LEF, netlist, parasitics and a Liberty view for each corner (``make tile-views``), and
 the constraints of both modes in ``constraints/``. ``make views`` collects the macro's own set in
-``build/views``: its GDS with the tile's cells in it, an abstract LEF, a Liberty view for each
-corner (see Timing view), the netlists and parasitics of both levels, and the constraints of both
-modes with their port delays written as numbers for the slow corner.
+``build/views``: its GDS with the tile's cells in it, an abstract LEF, an early and a late Liberty
+library for each corner and mode (see Timing views), the netlists and parasitics of both levels,
+and the constraints of both modes with their port delays written as numbers for the slow corner.
 
 Pins
 ----
@@ -144,56 +173,109 @@ The macro's own share is the rest of the cycle, for example 600 ps from the clus
 ingress registers, and it also covers the 30 ps setup uncertainty and the derates. In top-13 the
 thinnest port slack is hold on the cluster lanes, +4.7 ps at the fast corner (``cl_data[137]``).
 The result lane has +285.6 ps of setup at the slow corner and +57.1 ps of hold at the fast, and
-the scan outputs +5,479 ps and +65.9 ps in shift mode. Sign-off holds ``scan_en`` constant in each mode, so its change is not
-timed there. The layout flow gave it the whole ``clk`` cycle from the reference edge.
+the scan outputs +5,479 ps and +65.9 ps in shift mode. Sign-off holds ``scan_en`` constant in
+each mode, so its change is not timed there, and the specification gives it no budget. The
+layout flow gave it the whole ``clk`` cycle from the reference edge, and the timing views give
+its setup and hold against both clocks.
 
-Timing view
------------
+Timing views
+------------
 
-The Liberty view of each corner is written in functional mode from the final layout. Its inputs
-carry setup and hold tables over data and clock slew, measured with the sign-off derates. Its
-outputs carry clock-to-output arcs, and the APB outputs also combinational arcs from the APB
-inputs, because ``apb_ready``, ``apb_slverr`` and the read data are decoded from the transfer's
-address and control within the access phase.
+From release 1.2 the macro has twelve Liberty libraries, an early and a late one for each corner
+(SS, TT, FF) and mode (functional and scan shift). Each file has a name of its own, which is also
+its library's name, for example ``mjv_top_shift_ff_early.lib``, and the cell is ``mjv_top``. Every
+arc is measured port by port on the final layout with the sign-off derates inside it (0.95 early
+and 1.05 late on every cell and wire, 0.88 early on the tiles' own clock-to-output arcs), so the
+chip flow sets the macro's derate to 1.0 and applies nothing per port.
 
-A Liberty arc holds one delay for early and late paths, and each output arc of the view is the
-latest path. A chip flow must therefore take the view's arcs early at 0.95 x r instead of 0.95,
-where r is the smallest ratio of the earliest to the latest path of an arc. ``make views``
-measures r on the final layout without derates and without output load, at each clock slew of
-the view (10, 40 and 80 ps) and at each data slew for the combinational arcs, and prints it in
-its log. The figures below are from top-13.
+=============================  ======================  ==================================================
+arc                            tables over             content
+=============================  ======================  ==================================================
+input setup, against ``clk``   data slew, clock slew   latest data against earliest clock, the same in
+or ``pclk``                                            both libraries of a pair
+input hold                     data slew, clock slew   earliest data against latest clock, the same in
+                                                       both libraries of a pair
+clock to output                clock slew, load        earliest path in the early library, latest in the
+                                                       late one
+APB input to APB output        data slew, load         as for clock to output, from the input's arrival
+``scan_en`` setup and hold     data slew, clock slew   against ``clk`` and ``pclk``, to the scan enable of
+                                                       every flop and the test enable of every clock gate
+``rst_n``, ``presetn`` setup   data slew, clock slew   path to the first synchronizer stage plus its
+                                                       setup, against the synchronizer's clock
+clock tree path                scalar                  earliest (minimum) and latest (maximum) insertion
+                                                       to any flop, timed flat
+=============================  ======================  ==================================================
 
-=================================  ==============  =====  =====  =====
-outputs                            arcs from       SS     TT     FF
-=================================  ==============  =====  =====  =====
-``res_bx``, ``res_valid``,         ``clk``         0.961  0.965  0.968
-``res_data``
-``scan_out[0]`` to ``[15]``        ``clk``         0.962  0.965  0.967
-``scan_out[16]``                   ``pclk``        0.951  0.955  0.957
-``apb_rdata``                      ``pclk``        0.317  0.335  0.347
-``apb_rdata``                      APB inputs      0.330  0.339  0.350
-``apb_ready``, ``apb_slverr``      ``pclk``        0.388  0.408  0.425
-``apb_ready``, ``apb_slverr``      APB inputs      0.445  0.447  0.442
-=================================  ==============  =====  =====  =====
+The tables span data slews of 5 to 320 ps, clock slews of 10, 40 and 80 ps and loads of 1.44 to
+92.16 fF. An output's delay is measured at each load on the layout's parasitics, so the wire from
+the last buffer to the pin is in the table, and output pins carry no capacitance of their own. An
+input's capacitance is that of its whole net inside the macro, which the chip's driver sees
+through the net's resistance as less. The late libraries give the whole net and the early ones
+none, so that a driver is timed slowest into the pin for setup and fastest for hold, whatever its
+strength. The ``scan_in`` and ``scan_en`` tables are measured flat, through the tiles' own
+netlists and parasitics, because the tile's view is optimistic on scan paths in shift mode.
+Outputs ``apb_rdata[17]`` to ``[31]`` are tied low and have no arc.
 
-The view's arcs are taken early at 0.90, which is 0.95 x 0.951 rounded down, from
-``scan_out[16]`` at the slow corner (top-13)::
+The ``rst_n`` and ``presetn`` arcs are meant for the SDC's bound: a 1.0 ns maximum delay from the
+chip's reset source to the pin, which ignores clock latency, leaves 1.0 ns less the arc for the
+chip. The ``scan_en`` tables show that it is a slow signal. At the slow corner it must be stable
+from 1,076 ps before to 452 ps after a ``clk`` edge at the macro's pin (at 50 ps of slew), more
+than one functional cycle, so it may switch only while the chains shift at 10 ns, as the
+interface already requires.
 
-  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */mjv_top]
+Every library carries the same arcs. A mode's library also holds the arcs that its own SDC cuts,
+taken from the other mode, so the functional libraries hold the ``scan_in`` setup and
+``scan_out`` arcs of shift mode, and the shift libraries the lane and APB arcs of functional mode.
+OpenSTA builds its timing graph from the first library read and pairs every other scene's library
+to it by arc set, and where an arc is missing it prints ``Warning 1111`` and that scene does not
+time the arc as its own library gives it.
 
-The APB outputs are the exception. ``apb_rdata[11]`` leaves its configuration register through
-three cells, but it is also gated by the busy and error decode, eighteen cells from
-``config_req``. Its earliest path is 330 ps against a latest of 1,041 ps at the slow corner. The
-APB arcs need 0.30, and at 0.30 the view puts the result lane's hold at -179.3 ps at the fast
-corner, against +61.9 ps in sign-off (top-13). Hold at the APB outputs is therefore checked in a
-second run with the view's arcs early at 0.30, and every other check comes from the run at 0.90.
-At 0.90 the view overstates hold at ``apb_rdata[11]`` by 134.3 ps at the slow corner, and at
-0.30 it lies below sign-off at every APB output (top-13).
+All six scenes are read in one OpenSTA session. Each scene has a mode of its own, because the
+stand-alone SDC's port delays count from the clock's arrival inside the macro, which differs by
+corner (the SDC's comments give it at every corner). With OpenSTA 3.1, for a chip netlist
+``chip.v`` and an SDC for each scene:
 
-``write_timing_model`` leaves out the resistance of the wire between an output's last buffer and
-its pin, through which the chip's load is charged. ``make views`` therefore measures each
-output's delay at a 10 fF load and adds the difference to its tables in proportion to the load.
-The largest such term is 8.5 ps, at ``apb_ready`` at the fast corner (top-13).
+.. code-block:: tcl
+
+   foreach file [concat $chip_libraries [glob views/mjv_top_*_*_*.lib]] {
+     read_liberty $file
+   }
+   read_verilog chip.v
+   link_design chip
+   set scenes {func_ss func_tt func_ff shift_ss shift_tt shift_ff}
+   foreach scene $scenes {
+     set_mode $scene
+   }
+   foreach scene $scenes {
+     lassign [split $scene _] mode corner
+     define_scene $scene -mode $scene \
+       -liberty_min [concat $chip_library_names($corner) mjv_top_${mode}_${corner}_early] \
+       -liberty_max [concat $chip_library_names($corner) mjv_top_${mode}_${corner}_late]
+   }
+   foreach scene $scenes {
+     sta::set_cmd_scene $scene
+     read_sdc chip_$scene.sdc
+   }
+
+and in each scene's SDC::
+
+   set_timing_derate -early -cell_delay 1.0 [get_lib_cells */mjv_top]
+   set_timing_derate -late -cell_delay 1.0 [get_lib_cells */mjv_top]
+
+The order matters in OpenSTA 3.1. Loads read with ``read_sdc -mode`` before the scenes exist come
+out as 0 fF, ``read_sdc -mode`` after a scene exists puts the constraints into the current scene's
+mode, and ``set_mode`` makes a mode but does not switch to one that exists, so each scene's SDC is
+read after ``sta::set_cmd_scene``.
+
+For example, the project's view check builds a small chip of this kind: every input driven by a
+``BUFx4_ASAP7_75t_R``, every output loaded with 10 fF and the port budgets of the SDC. In it the
+thinnest port, hold at ``cl_data[137]`` at the fast corner, has +4.1 ps through the views, against
++5.1 ps when the check times the same port on the layout (views-1). Through release 1.1's
+single view with its arcs early at 0.90 it had +2.1 ps, and ``apb_rdata[14]`` had +164.4 ps
+against +104.2 ps on the layout, which is why that view needed a second run at 0.28.
+
+The view check (``make views-check``) reads the set in exactly this way, fails on any warning
+about the views, and compares every port, edge, check and scene with the layout (runs/views12).
 
 Supply
 ------
@@ -345,11 +427,20 @@ Open items
 
 - Setup at the top is met by +5.3 ps (top-14) on the band's word-slot path, and hold by +4.7 ps
   on a cluster-lane input.
-- In scan shift the top times the tiles through their functional Liberty view, up to 24.5 ps
-  optimistic on scan-input paths with more than 5.3 ns of slack; flat timing covers that mode.
-- The Liberty view holds one delay an arc, so hold at the APB outputs needs its own run with
-  the view's arcs early at 0.30 (see Timing view). A separate view for early paths would remove
-  that run.
+- In scan shift the top's sign-off times the tiles through their functional Liberty view, up to
+  24.5 ps optimistic on scan-input paths with more than 5.3 ns of slack; flat timing covers that
+  mode, and the top's own timing views measure the scan inputs flat.
+- The timing views bound the chip's driver by the input's whole capacitance for setup and by none
+  for hold. That is safe for any driver and pessimistic for most: up to 34.7 ps on hold at
+  ``scan_in[5]`` (28.7 fF of net) and 28.7 ps on hold at the APB outputs, whose ``pclk`` pin has
+  14.3 fF, both at the slow corner (views-1).
+- The APB combinational arcs hold one table an output edge, the worse of the input's two edges,
+  so setup from ``apb_wdata`` to the read data is up to 152.2 ps pessimistic (views-1).
+- The specification gives ``scan_en`` no budget. The view check times it at the whole cycle of
+  each clock, which the layout itself misses at the slow corner against ``clk``, and holds the
+  view to the optimism tolerance only.
+- The clock-tree path arcs are scalars at 40 ps of clock slew, and the view check does not cover
+  them.
 - DRC ran on 266 of the top's 1,330 windows (top-11) and on 36 of the tile's 64 (tile-6). The kit
   has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins without extracting
   devices, and it has no antenna rules.

@@ -51,6 +51,8 @@ passed against it (eco1-layout, with the bench in eco1-bench, the counter's proo
 and the hand-off views in eco1-views). tile-9c, top-16c and eco1-2c are release 1.1: one clean
 ``make signoff`` at commit 9e5a46d that rebuilt tile-7, top-14 and eco1-1 unchanged, passed all
 three release sign-off runs and every own check on the ECO's layout (release11). The tile's timing
-view against flat timing is recorded in tile-model.
+view against flat timing is recorded in tile-model. views-1 is release 1.2's twelve timing
+libraries, written from eco1-1's final database at commit fa84cdb, and the view check that passed
+them (views12).
 The own checks on the final layout are recorded in own-checks. The sizing choice is recorded in sizing. Hold before the clock tree (tile-1) is on scan inputs
 and was left for repair after the tree.

@@ -113,14 +113,24 @@ runs/release.rst records the run, its times and its verdicts.
 - Margins are thin: setup +5.3 ps on the band's word-slot path (`u_band.u_result.mask[24]`
   to `word_slot[2]`) and hold +4.7 ps on a cluster-lane input (top-15c, as top-14; +5.1 ps in
   eco1-1).
-- In scan shift the top times the tiles through their functional view, which is up to 24.5 ps
-  optimistic on scan-input paths that have more than 5.3 ns of slack (22.9 ps on release 1.1's
-  build, runs/eco1-views.rst); flat timing checks that mode in full and passes
-  (runs/tile-model). A tile view with the worse of both modes' arcs would close it; it is not
-  written.
-- The top's own Liberty view, handed to integration, carries one arc per output for early and
-  late paths; doc/integration.rst gives the early derate that integration must apply (0.90,
-  and 0.30 at the APB outputs in release 1.0, 0.28 in release 1.1).
+- In scan shift the top's sign-off times the tiles through their functional view, which is up
+  to 24.5 ps optimistic on scan-input paths that have more than 5.3 ns of slack (22.9 ps on
+  release 1.1's build, runs/eco1-views.rst); flat timing checks that mode in full and passes
+  (runs/tile-model), and the top's timing views measure the scan inputs flat. A tile view with
+  the worse of both modes' arcs would close it; it is not written.
+- The top's timing views bound the chip's input driver by the pin's whole net capacitance for
+  setup and by none for hold. That holds for any driver and is pessimistic for most, by up to
+  34.7 ps on hold at `scan_in[5]` and 29.7 ps at the APB outputs, both at the slow corner
+  (runs/views12.rst). The APB combinational arcs hold one table an output edge, up to 152.2 ps
+  pessimistic on setup from `apb_wdata`.
+- The specification gives `scan_en` no budget. The view check times it at the whole cycle of
+  each clock, which the layout itself misses at the slow corner against `clk`, and judges it by
+  the optimism tolerance only. That rule was added after the check had failed `scan_en`'s hold
+  against `pclk` at the fast corner (-1.9 ps through the views, +2.1 ps on the layout, 4.0 ps of
+  pessimism; runs/views12.rst).
+- The view check uses the SDC's one driver and one load; other drivers and loads read the tables
+  elsewhere. Output transition tables and the clock-tree path arcs are not compared with the
+  layout.
 - DRC at sign-off runs on a sample of windows at the top, the kit has no LVS deck with
   devices and no antenna rules (doc/integration.rst, open items).
 - The ECO script (flow/eco1/patch.tcl) repairs slew and capacitance on the nets it touches
@@ -163,12 +173,13 @@ the tile's steps, each step with its own log. A clean clone of commit 9e5a46d wi
 
 rebuilds both levels and the ECO from the committed files to their GDS and views, runs
 `signoff` whole on the tile, on release 1.0's top and on the ECO (`signoff/mjv_top-eco1.toml`),
-then the own checks on the ECO's layout (`make checks CHECK_LEVEL=eco1`), the proof of the
-new counter's wrap and the self-test of the ECO's comparison, and logs each step and the wall time to `build/signoff-make.log`.
-`SIGNOFF_FLAGS=--release` applies the release bars; `--record` cannot go with them and is given
-in a run of its own. For release 1.0 (commit 47f6d1d, before the ECO) it took 3 hours 15
-minutes and exited 0 (runs/release.rst), and for release 1.1 (commit 9e5a46d) 3 hours 47 minutes
-(runs/release11.rst).
+writes the ECO's timing views beside those runs, then runs the own checks on the ECO's layout
+(`make checks CHECK_LEVEL=eco1`) with the view check and its self-test, the proof of the new
+counter's wrap and the self-test of the ECO's comparison, and logs each step and the wall time
+to `build/signoff-make.log`. `SIGNOFF_FLAGS=--release` applies the release bars; `--record`
+cannot go with them and is given in a run of its own. For release 1.0 (commit 47f6d1d, before
+the ECO) it took 3 hours 15 minutes and exited 0 (runs/release.rst), and for release 1.1 (commit
+9e5a46d) 3 hours 47 minutes (runs/release11.rst).
 
 The ECO's own steps are `make eco1-sources` (the patched copy of `rtl/` and `tb/` under
 build/eco1/src), `eco1-synth`, `eco1-patch` (the proved list of changed cones), `eco1-layout`
@@ -180,12 +191,21 @@ between a netlist and itself, and exactly the one register input that a copy rew
     make views
 
 writes the hand-off views of the top from its final layout, without running a layout stage:
-the GDS with the tile's cells in it, a LEF abstract with the M8/M9 supply pins, a Liberty view
-at each corner, the netlists and parasitics of both levels, and the SDC of each mode with its
-port delays as numbers (doc/integration.rst). `make views-ports` times that view alone at the
-port budgets against the top's sign-off run. `CHECK_LEVEL=eco1` on `make checks`, `make views`,
-`make views-ports` and `make tile-model-terms` measures release 1.1's layout instead of 1.0's,
-with results in build/checks-eco1 and build/views-eco1.
+the GDS with the tile's cells in it, a LEF abstract with the M8/M9 supply pins, an early and a
+late Liberty library for each corner and mode, the netlists and parasitics of both levels, and
+the SDC of each mode with its port delays as numbers (doc/integration.rst).
+
+    make views-check
+
+reads the twelve libraries in one OpenSTA session as integration would, times every port, edge
+and check through them in a small chip at the SDC's budgets, and compares each with the same port
+timed on the layout by the check itself. It fails on any warning about the views, on a view more
+than 1.0 ps optimistic, or on a view that fails where the layout passes. `make
+views-check-selftest` shows it failing on three bad sets, and `make views-check-legacy` times
+release 1.1's single view under its old derates for comparison (a report, not a check).
+`CHECK_LEVEL=eco1` on `make checks`, `make views`, `make views-check` and `make tile-model-terms`
+measures release 1.1's layout instead of 1.0's, with results in build/checks-eco1,
+build/views-eco1 and build/views-check-eco1.
 
 Other targets: `make tile-views` (the routed tile, its GDS, LEF, netlist, parasitics and a
 Liberty view for each corner), `make top-gds` (the routed top and its GDS), `make checks`,
