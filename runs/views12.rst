@@ -63,6 +63,12 @@ lower, and one hold arc of ``apb_enable`` missing from one library (OpenSTA's ``
   selftest views low_hold: PASS (ob_valid[1] fall hold (clk) in func FF: view optimistic)
   selftest views missing_arc: PASS (view session: Warning 1111: cell mjv_top_func_ss_early/mjv_top pclk -> apb_enable timing group hold not found in cell mjv_top_shift_tt_late/mjv_top.)
 
+The same commit at release 1.0's level, run views-1r (``make views`` and ``make views-check`` on
+release 1.0's top in the same build folder, 31 and 12 minutes beside the clean run of release
+1.2), wrote the twelve libraries with the same 5,373 tables each and passed::
+
+  check views: PASS (5514 pairs in 6 scenes; largest optimism 0.5 ps at apb_sel rise setup in func SS, tolerance 1.0 ps)
+
 From an empty cache the check took 654 s at two sessions of four threads. With the layout's
 sessions cached it takes about 15 s, and the self-test about 60 s.
 
@@ -121,6 +127,14 @@ resets         shift  SS      setup    935.6           --           --     934.9
 resets         shift  FF      setup    965.9           --           --     965.2
 =============  =====  ======  =====  =======  ===========  ===========  ========
 
+Release 1.1's view, from the check's report on it at 0.90::
+
+  interface      mode  largest                        where  smallest                       where
+  result lane    func     13.6          res_bx rise hold SS      -0.2  res_data[43] fall setup SS
+  APB out        func      3.6      apb_slverr rise hold SS    -146.4  apb_rdata[14] rise hold SS
+  scan in        func      6.6      scan_in[0] rise hold SS     -14.6     scan_in[5] rise hold SS
+  resets         func   -100.5        presetn rise setup FF    -494.0         rst_n fall setup SS
+
 The 1.1 view at 0.90 looks close by interface, but its worst port hides others. Under 0.90 it was
 optimistic at ``apb_rdata[14]`` by 146.4 ps in hold at the slow corner, at ``scan_in[5]`` by 14.6
 ps, and at the resets by up to 494.0 ps, since its reset arc counted the clock's latency that the
@@ -155,5 +169,6 @@ Not covered
 - ``apb_rdata[17]`` to ``[31]`` are tied low and timed on neither side.
 - The ``scan_en`` budget is the check's own, and a slack below zero there is not judged.
 - The release 1.1 comparison covers functional mode only.
-- Views and check here ran on the main build folder's ECO layout, whose final files equal
-  eco1-2c's; the clean run of release 1.2 repeats both from an empty folder.
+- Views and check here ran on the main build folder's layouts, whose final files equal
+  eco1-2c's and top-16c's; the clean run of release 1.2 repeats them at the ECO's level from an
+  empty folder.
