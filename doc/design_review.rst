@@ -244,7 +244,8 @@ changed the plan before the views were written.
        SDC cuts from the other mode (scripts/write_views.py), and every file and library has a
        name of its own (``mjv_top_shift_ff_early``).
      - ``make views-check`` reads all six scenes in one session and fails on any pairing or
-       missing-arc warning
+       missing-arc warning; its self-test removes one hold arc from one library (views-1,
+       views-2c)
    * - V2
      - Sign-off keeps one worst path an endpoint, so a control input that shares decodes with
        other ports (``ob_valid``, ``apb_sel``) has no slack of its own in its reports, and a
@@ -254,7 +255,7 @@ changed the plan before the views were written.
      - The view check times the final layout itself, port by port and edge by edge, from or to
        the port on sign-off's netlist, parasitics and SDC.
      - ``make views-check-selftest``, whose second bad set lowers the hold tables of
-       ``ob_valid[1]`` at the fast corner by 40 ps
+       ``ob_valid[1]`` at the fast corner by 40 ps (views-1, views-2c)
    * - V3
      - Each mode holds ``scan_en`` constant, so neither writes an arc, yet ``scan_en`` reaches
        the scan enable of every flop and the test enable of every clock gate.
@@ -262,7 +263,8 @@ changed the plan before the views were written.
      - The view stage times ``scan_en`` without its case analysis, flat, launched from each
        clock in turn, and writes setup and hold tables against ``clk`` and ``pclk`` into every
        library.
-     - ``make views-check`` compares them with flat timing
+     - ``make views-check`` compares them with flat timing (views-1, views-2c); the
+       specification gives ``scan_en`` no budget, so only the optimism tolerance applies to it
    * - V4
      - Chains 0 to 15 begin in a tile, and through the tile's functional view the ``scan_in``
        tables would be up to 22.9 ps optimistic in shift mode. Sign-off uses the same view, so
@@ -270,7 +272,7 @@ changed the plan before the views were written.
      - low
      - The view stage measures ``scan_in`` and ``scan_en`` flat, through the tiles' own netlists
        and parasitics, and the check compares them with its own flat timing.
-     - ``make views-check`` (flat reference for ``scan_in`` and ``scan_en``)
+     - ``make views-check`` (flat reference for ``scan_in`` and ``scan_en``; views-1, views-2c)
 
 Release 1.0's APB figures quoted in the plan (early derate 0.30, paths of 330 and 1,041 ps) were
 replaced by release 1.1's (0.28, 316 and 1,040 ps). The reading found sound hold at an output

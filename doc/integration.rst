@@ -45,8 +45,10 @@ timing at sign-off                      setup +5.3 ps and hold +5.1 ps, as in re
 Release 1.2
 -----------
 
-Release 1.2 replaces the top's Liberty view and changes nothing else: the layout, netlists,
-parasitics, LEF, GDS and SDC are release 1.1's. Where 1.1 had one library a corner, written in
+Release 1.2 (commit fa84cdb) replaces the top's Liberty view and changes nothing else: the
+layout, netlists, parasitics, LEF, GDS and SDC are release 1.1's. Its clean rebuild (runs
+tile-10c, top-17c and eco1-3c) passed sign-off under the release bars and every own check, and the
+views that it wrote (views-2c) passed the view check. Where 1.1 had one library a corner, written in
 functional mode with the latest path on every output arc, 1.2 has an early and a late library for
 each corner and mode, measured port by port on release 1.1's layout (see Timing views).
 

@@ -37,6 +37,9 @@ eco1-1    top ECO   ECO routed, whole sign-off run     +5.3        0.0         +
 tile-9c   tile      clean checkout, release sign-off   +12.3       0.0         +6.5        0           0      3,359          release11
 top-16c   top       clean checkout, release sign-off   +5.3        0.0         +4.7        0           0      88,443         release11
 eco1-2c   top ECO   clean checkout, release sign-off   +5.3        0.0         +5.1        0           0      88,467         release11
+tile-10c  tile      clean checkout, release sign-off   +12.3       0.0         +6.5        0           0      3,359          release12
+top-17c   top       clean checkout, release sign-off   +5.3        0.0         +4.7        0           0      88,443         release12
+eco1-3c   top ECO   clean checkout, release sign-off   +5.3        0.0         +5.1        0           0      88,467         release12
 ========  ========  =================================  ==========  ==========  ==========  ==========  =====  =============  ==========================
 
 The DRC column counts router violations until top-8 and the sign-off deck's judged markers
@@ -53,6 +56,9 @@ and the hand-off views in eco1-views). tile-9c, top-16c and eco1-2c are release 
 three release sign-off runs and every own check on the ECO's layout (release11). The tile's timing
 view against flat timing is recorded in tile-model. views-1 is release 1.2's twelve timing
 libraries, written from eco1-1's final database at commit fa84cdb, and the view check that passed
-them (views12).
+them (views12), and views-1r the same at release 1.0's level. tile-10c, top-17c and eco1-3c are
+release 1.2: one clean ``make signoff`` at commit fa84cdb that rebuilt the same layouts, passed
+all three release sign-off runs and every own check, and wrote the timing views again (views-2c),
+which passed the view check (release12).
 The own checks on the final layout are recorded in own-checks. The sizing choice is recorded in sizing. Hold before the clock tree (tile-1) is on scan inputs
 and was left for repair after the tree.

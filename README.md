@@ -35,6 +35,18 @@ them), and all nine own checks passed on the ECO's layout, with the counter's pr
 comparison. runs/release11.rst records the run. The ECO's layout equals that of eco1-1, the
 run that wrote its record.
 
+**Release 1.2 is signed off.** It replaces the top's Liberty view, which chip integration reads,
+with an early and a late library for each corner and mode, measured port by port on release
+1.1's layout, and changes nothing else. One uninterrupted `make -j 3 signoff
+SIGNOFF_FLAGS=--release` from a fresh clone of commit fa84cdb, with an empty build folder, an
+empty `HOME` and the lock copy beside the clone from the start, rebuilt the tile, release 1.0's
+top and release 1.1's ECO in 3 hours 38 minutes and exited 0: SIGNOFF PASS under the release bars for the
+tile (tile-10c, 28 checks, the lock among them), release 1.0's top (top-17c, 30 checks) and the
+ECO (eco1-3c, 32 checks), all nine own checks passed on the ECO's layout, and the view check
+passed on the twelve libraries that the same run wrote (views-2c: 5,514 port, edge, check and
+scene pairs, largest optimism 0.6 ps against a tolerance of 1.0 ps), with its self-test.
+runs/release12.rst records the run.
+
 ## Targets and measured results
 
 The table gives release 1.0's figures. Release 1.1's layout (eco1-1, rebuilt unchanged as
@@ -108,6 +120,20 @@ runs/release.rst records the run, its times and its verdicts.
 | verification | the bench's new run `candidates` and 0x098 in every run's end-of-run reads (runs/eco1-bench.rst); seven planted faults, each caught; the counter's wrap proved by k-induction (`make eco1-proof`, runs/eco1-proof.rst) |
 | open | the list below |
 
+## Release 1.2
+
+| item | |
+|---|---|
+| version | 1.2 |
+| commit | fa84cdb ("Write early and late timing views of mjv_top for both modes, and check them port by port against the layout"); later commits add records only |
+| change | the top's timing view: twelve Liberty libraries, early and late for SS, TT and FF in functional and shift mode, measured port by port on release 1.1's layout with the sign-off derates inside the arcs, `scan_in` and `scan_en` measured flat, `scan_en` against `clk` and `pclk`, every library with the same arcs; the layout, netlists, parasitics, LEF, GDS and SDC are release 1.1's (doc/integration.rst, Release 1.2 and Timing views) |
+| signed off | `mjv_tile` (tile-10c, 28 checks, lock compared), release 1.0's `mjv_top` (top-17c, 30 checks) and release 1.1's `mjv_top-eco1` (eco1-3c, 32 checks), SIGNOFF PASS under `--release`, in one clean `make -j 3 signoff SIGNOFF_FLAGS=--release` that took 3 h 38 min and exited 0 (runs/release12.rst); setup +5.3 ps, hold +5.1 ps |
+| own checks | all nine passed on the ECO's layout in that run; the proof, its self-test and the ECO comparison's self-test passed |
+| hand-off views | build/views-eco1 from that run (views-2c), byte for byte those of views-1; `make views` at release 1.0's level writes the same set (views-1r) |
+| view check | `make views-check` in that run: PASS, 5,514 port, edge, check and scene pairs in one OpenSTA session of six scenes, largest optimism 0.6 ps against 1.0 ps; `make views-check-selftest` failed it on a later early output arc, a lowered hold table and a missing arc (runs/views12.rst) |
+| record | runs/signoff.csv as for release 1.1; the three release runs matched it (18, 19 and 19 of their figures) |
+| open | the list below |
+
 ## Open
 
 - Margins are thin: setup +5.3 ps on the band's word-slot path (`u_band.u_result.mask[24]`
@@ -138,9 +164,6 @@ runs/release.rst records the run, its times and its verdicts.
   endpoints, eco1-1); a later patch with a hold miss would need one.
 - The flow's own 200 ps slew margin is missed on the same 122 pins in both releases; sign-off
   holds slew to the libraries' 320 ps and `electrical` passes (runs/eco1-layout.rst).
-- In release 1.1's clean run the tile's sign-off gave `lock` as not applicable, since the
-  clone's folder had no lock copy beside it at that time; a lock-only run on the same clone
-  then passed, and the top's and the ECO's release runs compared the lock (runs/release11.rst).
 - The bench does not see a candidate counter that lags `res_valid` by one cycle, since a read
   may sample the count at any edge while it is open (runs/eco1-bench.rst). The counter's proof
   does: such a copy is a mutant of `make eco1-proof-selftest` and fails `adds_one`
@@ -166,8 +189,8 @@ with its checks (unconstrained endpoints, constraints that match nothing, illega
 unconnected supplies, the floorplan and scan check and its self-test), and `signoff --early`
 on the placed tile and on the top's synthesized netlist, with tile views written from the
 placed tile. `.ci/run` calls it. The ECO's function checks, mostly its mutants, run beside
-the tile's steps, each step with its own log. A clean clone of commit 9e5a46d with an empty
-`HOME` passed it in 13.5 minutes (5 passed, 0 failed).
+the tile's steps, each step with its own log. A clean clone of commit fa84cdb with an empty
+`HOME` passed it in 14.3 minutes (5 passed, 0 failed).
 
     make -j 3 signoff
 
@@ -178,8 +201,9 @@ writes the ECO's timing views beside those runs, then runs the own checks on the
 counter's wrap and the self-test of the ECO's comparison, and logs each step and the wall time
 to `build/signoff-make.log`. `SIGNOFF_FLAGS=--release` applies the release bars; `--record`
 cannot go with them and is given in a run of its own. For release 1.0 (commit 47f6d1d, before
-the ECO) it took 3 hours 15 minutes and exited 0 (runs/release.rst), and for release 1.1 (commit
-9e5a46d) 3 hours 47 minutes (runs/release11.rst).
+the ECO) it took 3 hours 15 minutes and exited 0 (runs/release.rst), for release 1.1 (commit
+9e5a46d) 3 hours 47 minutes (runs/release11.rst), and for release 1.2 (commit fa84cdb), with
+the views and their check, 3 hours 38 minutes (runs/release12.rst).
 
 The ECO's own steps are `make eco1-sources` (the patched copy of `rtl/` and `tb/` under
 build/eco1/src), `eco1-synth`, `eco1-patch` (the proved list of changed cones), `eco1-layout`
